@@ -1,0 +1,27 @@
+// Scale word memory wrapper
+
+module agu_sram_scale (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic chip_enable;
+
+  // keep the macro idle during scan shift
+  assign chip_enable = enable & ~scan_mode;
+
+  fakeram7_256x32 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (chip_enable)
+  );
+
+endmodule
