@@ -42,7 +42,8 @@ module agu_beat_buffer
 
       assign write = |source;
 
-      // load the lane through its own clock gate, opened in reset to clear the error flag
+      // Load the lane through its own clock gate. The gate opens in reset to clear the
+      // error flag.
       agu_clock_gate u_gate (
         .clk       (clk),
         .enable    (write | ~rst_n),

@@ -30,7 +30,8 @@ module agu_beat_table
   logic [BEAT_TABLE_DEPTH-1:0][3:0] filled;
   logic [BEAT_TABLE_DEPTH-1:0]      complete;
 
-  // register the expander's blocks; a beat is closed long before its lanes can fill
+  // Register the expander's blocks before closing beats. A beat closes long before its
+  // lanes can fill.
   logic [3:0]      emit_q;
   logic [3:0][3:0] entry_q;
   logic [3:0][4:0] offset_q;

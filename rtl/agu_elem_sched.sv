@@ -7,7 +7,7 @@ module agu_elem_sched
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic [3:0][11:0] cand_addr,
-  input  logic [3:0][6:0]  cand_tag,
+  input  logic [3:0][7:0]  cand_tag,
   input  logic [3:0][4:0]  cand_beat,
   input  logic [3:0][4:0]  cand_seq,
   input  logic [11:0]      cand_token,
@@ -15,8 +15,8 @@ module agu_elem_sched
   input  logic [3:0]       emit,
   input  logic [3:0]       lookahead_emit,
   input  logic [4:0]       head_beat,
-  input  logic [1:0]       head_tile,
-  input  logic [3:0]       exponent_sent,
+  input  logic [2:0]       head_tile,
+  input  logic [7:0]       exponent_sent,
   input  logic [3:0]       slot_ok,
   input  logic             claim_valid,
   input  logic [1:0]       claim_slice,
@@ -25,13 +25,13 @@ module agu_elem_sched
   output logic [3:0]       rd_valid,
   output logic [7:0]       rd_bank,
   output logic [31:0]      rd_row,
-  output logic [27:0]      rd_tag,
+  output logic [31:0]      rd_tag,
   output logic [19:0]      rd_beat,
   output logic [47:0]      rd_token,
   output logic             starved
 );
 
-  localparam int WIDTH = 39;
+  localparam int WIDTH = 40;
 
   // window entries: token, seq, beat, tag, row, bank
   logic [3:0]            push;
@@ -56,7 +56,8 @@ module agu_elem_sched
     .space      (space)
   );
 
-  // count blocks the lookahead has expanded ahead of this expander; its count arrives one edge late, which only delays
+  // Count the blocks the lookahead has expanded ahead of this expander. The lookahead's
+  // count is taken one edge late, which can only hold this expander back.
   logic [7:0] lead;
   logic [2:0] lookahead_count;
   logic [2:0] lookahead_count_q;
@@ -103,7 +104,8 @@ module agu_elem_sched
     end
   end
 
-  // route each emitted block to its slice queue; the AND-OR form keeps an unknown address out of the push
+  // Route each emitted block to its slice queue with an AND-OR select, so that an
+  // unknown address cannot make the push unknown.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       logic [1:0] j;
@@ -121,13 +123,11 @@ module agu_elem_sched
   logic [3:0] go;
   logic [3:0] claimed;
   logic [3:0] tile_ok;
-  logic [3:0] exponent_ok;
-  logic [1:0] next_tile;
 
   logic [3:0][1:0]  head_bank;
   logic [3:0][7:0]  head_row;
-  logic [3:0][6:0]  head_tag;
-  logic [3:0][1:0]  head_tile_index;
+  logic [3:0][7:0]  head_tag;
+  logic [3:0][2:0]  head_tile_index;
   logic [3:0][4:0]  head_beat_number;
   logic [3:0][4:0]  head_seq;
   logic [3:0][11:0] head_token;
@@ -138,24 +138,31 @@ module agu_elem_sched
       head = head_data[slice];
       head_bank[slice] = head[1:0];
       head_row[slice] = head[9:2];
-      head_tag[slice] = head[16:10];
-      head_tile_index[slice] = head[16:15];
-      head_beat_number[slice] = head[21:17];
-      head_seq[slice] = head[26:22];
-      head_token[slice] = head[38:27];
+      head_tag[slice] = head[17:10];
+      head_tile_index[slice] = head[17:15];
+      head_beat_number[slice] = head[22:18];
+      head_seq[slice] = head[27:23];
+      head_token[slice] = head[39:28];
     end
   end
 
-  assign next_tile = head_tile + 2'd1;
+  // Mark the tiles open for issue (the head's tile and the next two, with their exponent
+  // sent) from registers alone, so that the window head only selects one bit.
+  logic [7:0] tile_open;
+
+  always_comb begin
+    for (int tile = 0; tile < 8; tile++) begin
+      logic [2:0] tile_ahead;
+      tile_ahead = 3'(tile) - head_tile;
+      tile_open[tile] = (tile_ahead < 3'd3) & exponent_sent[tile];
+    end
+  end
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      logic [1:0] tile;
-      tile = head_tile_index[slice];
-      tile_ok[slice] = (tile == head_tile) | (tile == next_tile);
-      exponent_ok[slice] = exponent_sent[tile];
+      tile_ok[slice] = tile_open[head_tile_index[slice]];
       claimed[slice] = claim_valid & (claim_slice == 2'(slice)) & (claim_bank == head_bank[slice]);
-      go[slice] = head_valid[slice] & tile_ok[slice] & exponent_ok[slice] & slot_ok[slice] & ~claimed[slice];
+      go[slice] = head_valid[slice] & tile_ok[slice] & slot_ok[slice] & ~claimed[slice];
     end
   end
 
@@ -175,7 +182,7 @@ module agu_elem_sched
     for (int slice = 0; slice < 4; slice++) begin
       rd_bank[2*slice +: 2] <= head_bank[slice];
       rd_row[8*slice +: 8] <= head_row[slice];
-      rd_tag[7*slice +: 7] <= head_tag[slice];
+      rd_tag[8*slice +: 8] <= head_tag[slice];
       rd_beat[5*slice +: 5] <= head_beat_number[slice];
       rd_token[12*slice +: 12] <= head_token[slice];
     end
@@ -186,7 +193,7 @@ module agu_elem_sched
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      claim_blocked[slice] = head_valid[slice] & tile_ok[slice] & exponent_ok[slice] & slot_ok[slice] & claimed[slice];
+      claim_blocked[slice] = head_valid[slice] & tile_ok[slice] & slot_ok[slice] & claimed[slice];
     end
   end
 

@@ -64,7 +64,8 @@ module agu_entry_queue
     assign rows[row] = word;
   end
 
-  // read at each expander's pointer through one-hot selects, which cost far less than binary multiplexers
+  // Read at each expander's pointer through one-hot selects, which cost far less than
+  // binary multiplexers.
   logic [ENTRY_QUEUE_DEPTH-1:0] lookahead_select;
   logic [ENTRY_QUEUE_DEPTH-1:0] element_select;
 

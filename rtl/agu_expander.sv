@@ -9,7 +9,7 @@ module agu_expander (
   output logic             entry_take,
   output logic [3:0]       cand_valid,
   output logic [3:0][11:0] cand_addr,
-  output logic [3:0][6:0]  cand_tag,
+  output logic [3:0][7:0]  cand_tag,
   output logic [3:0][4:0]  cand_beat,
   output logic [3:0][4:0]  cand_seq,
   output logic [3:0]       cand_list_end,
@@ -44,13 +44,13 @@ module agu_expander (
   logic        current_last;
 
   // stream state
-  logic [6:0] position;
+  logic [7:0] position;
   logic [4:0] beat;
   logic [4:0] seq;
 
   // step the stream state by 0 to 4 blocks
   logic [4:0][11:0] step_addr;
-  logic [4:0][6:0]  step_tag;
+  logic [4:0][7:0]  step_tag;
   logic [4:0][4:0]  step_beat;
   logic [4:0][4:0]  step_seq;
   logic [4:0][7:0]  step_left;
@@ -60,7 +60,7 @@ module agu_expander (
       logic lane_carry;
       lane_carry = ({1'b0, position[1:0]} + 3'(j)) > 3'd3;
       step_addr[j] = current_addr + 12'(j);
-      step_tag[j] = position + 7'(j);
+      step_tag[j] = position + 8'(j);
       step_beat[j] = beat + {4'd0, lane_carry};
       step_seq[j] = seq + 5'(j);
       step_left[j] = current_left - 8'(j);
@@ -109,7 +109,7 @@ module agu_expander (
 
   // select the state after the emitted blocks
   logic [11:0] addr_after;
-  logic [6:0]  tag_after;
+  logic [7:0]  tag_after;
   logic [4:0]  beat_after;
   logic [4:0]  seq_after;
   logic [7:0]  left_after;
@@ -122,7 +122,7 @@ module agu_expander (
     left_after = '0;
     for (int j = 0; j < 5; j++) begin
       addr_after = addr_after | (step_addr[j] & {12{count_select[j]}});
-      tag_after = tag_after | (step_tag[j] & {7{count_select[j]}});
+      tag_after = tag_after | (step_tag[j] & {8{count_select[j]}});
       beat_after = beat_after | (step_beat[j] & {5{count_select[j]}});
       seq_after = seq_after | (step_seq[j] & {5{count_select[j]}});
       left_after = left_after | (step_left[j] & {8{count_select[j]}});
@@ -130,7 +130,7 @@ module agu_expander (
   end
 
   // align the next list to a tile and a fresh beat
-  logic [6:0] position_next;
+  logic [7:0] position_next;
   logic [4:0] beat_next;
   logic       tile_partial;
   logic       beat_partial;
@@ -142,14 +142,15 @@ module agu_expander (
     position_next = tag_after;
     beat_next = beat_after;
     if (list_done & tile_partial) begin
-      position_next = {tag_after[6:5] + 2'd1, 5'd0};
+      position_next = {tag_after[7:5] + 3'd1, 5'd0};
     end
     if (list_done & beat_partial) begin
       beat_next = beat_after + 5'd1;
     end
   end
 
-  // refill the prefetch buffer from registered state only, so the queue pointers stay off the emission path
+  // Refill the prefetch buffer from registered state only, so that the queue pointers
+  // stay off the emission path.
   logic next_valid;
   logic current_load;
 
@@ -200,7 +201,8 @@ module agu_expander (
     end
   end
 
-  // form the first block address of both prefetched entries, then pick one, to keep the slot select off the adder
+  // Form the first block address of both prefetched entries before picking one, to
+  // keep the slot select off the adder.
   logic [1:0][11:0] slot_base;
   logic [11:0]      load_token;
   logic [11:0]      load_base;

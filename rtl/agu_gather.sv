@@ -27,19 +27,19 @@ module agu_gather
   output logic [3:0]    rd_valid,
   output logic [7:0]    rd_bank,
   output logic [31:0]   rd_row,
-  output logic [27:0]   rd_tag,
+  output logic [31:0]   rd_tag,
   output logic [19:0]   rd_beat,
   output logic [47:0]   rd_token,
   output logic [3:0]    sc_valid,
   output logic [7:0]    sc_bank,
   output logic [31:0]   sc_row,
-  output logic [27:0]   sc_tag,
+  output logic [31:0]   sc_tag,
   input  logic [3:0]    sc_ret_valid,
   input  logic [3:0]    sc_ret_ok,
   input  logic [31:0]   sc_ret_scale,
-  input  logic [7:0]    sc_ret_tile,
+  input  logic [11:0]   sc_ret_tile,
   output logic          ex_valid,
-  output logic [1:0]    ex_tile,
+  output logic [2:0]    ex_tile,
   output logic [7:0]    ex_scale,
   output logic [4:0]    dr_head,
   input  logic [3:0]    dr_valid,
@@ -79,7 +79,7 @@ module agu_gather
   // lookahead expander
   logic [3:0]       lookahead_valid_unused;
   logic [3:0][11:0] lookahead_addr;
-  logic [3:0][6:0]  lookahead_tag;
+  logic [3:0][7:0]  lookahead_tag;
   logic [3:0][4:0]  lookahead_beat_unused;
   logic [3:0][4:0]  lookahead_seq;
   logic [3:0]       lookahead_list_end;
@@ -108,7 +108,7 @@ module agu_gather
   // element expander
   logic [3:0]       element_valid_unused;
   logic [3:0][11:0] element_addr;
-  logic [3:0][6:0]  element_tag;
+  logic [3:0][7:0]  element_tag;
   logic [3:0][4:0]  element_beat;
   logic [3:0][4:0]  element_seq;
   logic [3:0]       element_list_end;
@@ -135,7 +135,7 @@ module agu_gather
   );
 
   // scale lookahead scheduler
-  logic [3:0] record_in_use;
+  logic [7:0] record_in_use;
   logic [3:0] element_issue;
   logic       lookahead_starved;
 
@@ -161,11 +161,11 @@ module agu_gather
   );
 
   // tile maximum reducer
-  logic [1:0]      head_tile;
+  logic [2:0]      head_tile;
   logic            tile_free;
-  logic [3:0]      exponent_sent;
-  logic [3:0][7:0] record_exp;
-  logic [3:0]      record_bad;
+  logic [7:0]      exponent_sent;
+  logic [7:0][7:0] record_exp;
+  logic [7:0]      record_bad;
 
   agu_reducer u_reducer (
     .clk                (clk),
@@ -239,7 +239,7 @@ module agu_gather
       .issue       (element_issue[slice]),
       .rd_valid    (rd_valid[slice]),
       .rd_beat     (rd_beat[5*slice +: 5]),
-      .rd_lane     (rd_tag[7*slice +: 2]),
+      .rd_lane     (rd_tag[8*slice +: 2]),
       .window      (window),
       .dr_valid    (dr_valid[slice]),
       .slot_ok     (slot_ok[slice]),

@@ -3,7 +3,7 @@
 package agu_pkg;
 
   // sizing parameter of the slice reorder FIFO, mirrored by the top
-  localparam int REORDER_DEPTH = 6;
+  localparam int REORDER_DEPTH = 7;
 
   // scale queue entries per slice
   localparam int SCALE_QUEUE_DEPTH = 32;

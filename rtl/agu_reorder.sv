@@ -55,6 +55,10 @@ module agu_reorder #(
   // drain the oldest block once its beat is inside the window
   assign distance    = head_beat - head_q;
   assign drain       = (count != '0) & (distance < 5'd4);
+
+  // A push into a full FIFO would mean DEPTH + 1 slots taken, which the
+  // top's slot mirror rules out, so it is dropped without a drain bypass to
+  // keep the drain test off the clock gate enables.
   assign push_accept = push & (count != CountWidth'(DEPTH));
 
   // store entries behind per-entry clock gates

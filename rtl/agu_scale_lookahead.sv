@@ -7,11 +7,11 @@ module agu_scale_lookahead
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic [3:0][11:0] cand_addr,
-  input  logic [3:0][6:0]  cand_tag,
+  input  logic [3:0][7:0]  cand_tag,
   input  logic [3:0][4:0]  cand_seq,
   output logic [3:0]       allow,
   input  logic [3:0]       emit,
-  input  logic [3:0]       record_in_use,
+  input  logic [7:0]       record_in_use,
   input  logic             claim_valid,
   input  logic [1:0]       claim_slice,
   input  logic [1:0]       claim_bank,
@@ -19,11 +19,11 @@ module agu_scale_lookahead
   output logic [3:0]       sc_valid,
   output logic [7:0]       sc_bank,
   output logic [31:0]      sc_row,
-  output logic [27:0]      sc_tag,
+  output logic [31:0]      sc_tag,
   output logic             starved
 );
 
-  localparam int WIDTH = 22;
+  localparam int WIDTH = 23;
   localparam int CREDIT_BITS = $clog2(SCALE_QUEUE_DEPTH + 1);
 
   // window entries: seq, tag, row, bank
@@ -61,17 +61,18 @@ module agu_scale_lookahead
   // admit a block if its slice has room and its tile has a record
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [6:0] tag;
+      logic [7:0] tag;
       logic       tile_start;
       logic       record_busy;
       tag = cand_tag[j];
       tile_start = tag[4:0] == 5'd0;
-      record_busy = record_in_use[tag[6:5]];
+      record_busy = record_in_use[tag[7:5]];
       allow[j] = space[cand_slice[j]] & ~(tile_start & record_busy);
     end
   end
 
-  // route each emitted block to its slice queue; the AND-OR form keeps an unknown address out of the push
+  // Route each emitted block to its slice queue with an AND-OR select, so that an
+  // unknown address cannot make the push unknown.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       logic [1:0] j;
@@ -92,7 +93,7 @@ module agu_scale_lookahead
   logic [3:0][CREDIT_BITS-1:0] credit;
   logic [3:0][1:0]             head_bank;
   logic [3:0][7:0]             head_row;
-  logic [3:0][6:0]             head_tag;
+  logic [3:0][7:0]             head_tag;
   logic [3:0][4:0]             head_seq;
 
   always_comb begin
@@ -101,8 +102,8 @@ module agu_scale_lookahead
       head = head_data[slice];
       head_bank[slice] = head[1:0];
       head_row[slice] = head[9:2];
-      head_tag[slice] = head[16:10];
-      head_seq[slice] = head[21:17];
+      head_tag[slice] = head[17:10];
+      head_seq[slice] = head[22:18];
     end
   end
 
@@ -115,7 +116,8 @@ module agu_scale_lookahead
 
   assign pop = go;
 
-  // count free scale queue entries; credits return from the element issue register, one edge late, which only delays reuse
+  // Count free scale queue entries. Credits return from the element issue register,
+  // one edge after the issue, to keep the slot decision off this path.
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin
       logic [CREDIT_BITS-1:0] credit_next;
@@ -143,7 +145,7 @@ module agu_scale_lookahead
     for (int slice = 0; slice < 4; slice++) begin
       sc_bank[2*slice +: 2] <= head_bank[slice];
       sc_row[8*slice +: 8] <= head_row[slice];
-      sc_tag[7*slice +: 7] <= head_tag[slice];
+      sc_tag[8*slice +: 8] <= head_tag[slice];
     end
   end
 

@@ -9,10 +9,10 @@ module agu_scale_queue #(
 
   input  logic        scale_valid,
   input  logic [28:0] scale_word,
-  input  logic [6:0]  scale_tag,
+  input  logic [7:0]  scale_tag,
 
   input  logic        pop,
-  input  logic [6:0]  pop_tag,
+  input  logic [7:0]  pop_tag,
   output logic [7:0]  head_scale,
   output logic [11:0] head_token,
   output logic [7:0]  head_parity,
@@ -22,7 +22,7 @@ module agu_scale_queue #(
   output logic        sc_ret_valid,
   output logic        sc_ret_ok,
   output logic [7:0]  sc_ret_scale,
-  output logic [1:0]  sc_ret_tile
+  output logic [2:0]  sc_ret_tile
 );
 
   // The oldest entry is held in a head register, so the ring holds one
@@ -30,7 +30,7 @@ module agu_scale_queue #(
   localparam int RingDepth = DEPTH - 1;
   localparam int PointerWidth = $clog2(RingDepth);
   localparam int CountWidth = $clog2(RingDepth + 1);
-  localparam int EntryWidth = 36;
+  localparam int EntryWidth = 37;
 
   logic                    word_error;
   logic                    scale_invalid;
@@ -66,7 +66,7 @@ module agu_scale_queue #(
   always_ff @(posedge clk) begin
     sc_ret_ok    <= ~word_error & ~scale_invalid;
     sc_ret_scale <= scale_word[7:0];
-    sc_ret_tile  <= scale_tag[6:5];
+    sc_ret_tile  <= scale_tag[7:5];
   end
 
   // keep tag, word check and the fields the element check needs
@@ -155,6 +155,6 @@ module agu_scale_queue #(
   assign head_word_error = head_entry[28];
 
   // an element read that finds no entry counts as a mismatch
-  assign tag_mismatch = ~head_valid | (head_entry[35:29] != pop_tag);
+  assign tag_mismatch = ~head_valid | (head_entry[36:29] != pop_tag);
 
 endmodule

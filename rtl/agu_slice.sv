@@ -16,21 +16,21 @@ module agu_slice #(
   input  logic         rd_valid,
   input  logic [1:0]   rd_bank,
   input  logic [7:0]   rd_row,
-  input  logic [6:0]   rd_tag,
+  input  logic [7:0]   rd_tag,
   input  logic [4:0]   rd_beat,
   input  logic [11:0]  rd_token,
 
   input  logic         sc_valid,
   input  logic [1:0]   sc_bank,
   input  logic [7:0]   sc_row,
-  input  logic [6:0]   sc_tag,
+  input  logic [7:0]   sc_tag,
   output logic         sc_ret_valid,
   output logic         sc_ret_ok,
   output logic [7:0]   sc_ret_scale,
-  output logic [1:0]   sc_ret_tile,
+  output logic [2:0]   sc_ret_tile,
 
   input  logic         ex_valid,
-  input  logic [1:0]   ex_tile,
+  input  logic [2:0]   ex_tile,
   input  logic [7:0]   ex_scale,
 
   input  logic [4:0]   dr_head,
@@ -74,14 +74,14 @@ module agu_slice #(
 
   logic                    element_valid;
   logic [255:0]            element_data;
-  logic [6:0]              element_tag;
-  logic [1:0]              lookup_tile;
+  logic [7:0]              element_tag;
+  logic [2:0]              lookup_tile;
   logic [4:0]              element_beat;
   logic [11:0]             element_token;
   logic                    element_nan;
   logic                    scale_valid;
   logic [28:0]             scale_word;
-  logic [6:0]              scale_tag;
+  logic [7:0]              scale_tag;
 
   logic [7:0]              head_scale;
   logic [11:0]             head_token;
@@ -96,8 +96,6 @@ module agu_slice #(
   logic                    check_error;
   logic [255:0]            rescaled;
 
-  logic                    unused_inputs;
-
   // retime the reset once
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
@@ -111,8 +109,6 @@ module agu_slice #(
   for (genvar bank = 0; bank < 4; bank++) begin : gen_scale_bits
     assign scale_read_data[bank] = scale_read_word[bank][28:0];
   end
-
-  assign unused_inputs = ^{scan_in, scale_read_word[0][31:29], scale_read_word[1][31:29], scale_read_word[2][31:29], scale_read_word[3][31:29]};
 
   // write port
   agu_slice_write u_write (

@@ -6,13 +6,13 @@ module agu_slice_check (
   input  logic              scan_en,
 
   input  logic              ex_valid,
-  input  logic [1:0]        ex_tile,
+  input  logic [2:0]        ex_tile,
   input  logic [7:0]        ex_scale,
   input  logic [3:0]        cfg_bias,
 
   input  logic              element_valid,
   input  logic [255:0]      element_data,
-  input  logic [1:0]        lookup_tile,
+  input  logic [2:0]        lookup_tile,
   input  logic [4:0]        element_beat,
   input  logic [11:0]       element_token,
   input  logic              element_nan,
@@ -37,17 +37,17 @@ module agu_slice_check (
   output logic              st_tag
 );
 
-  // Shift amounts beyond these bounds give the same lanes: above +6 every
+  // Clamp d - 10 to these bounds, which change no lane: above +6 every
   // nonzero element saturates, below -20 every element rounds to zero.
   localparam logic signed [9:0] ShiftHigh = 10'sd6;
   localparam logic signed [9:0] ShiftLow = -10'sd20;
 
   logic              ex_valid_q;
-  logic [1:0]        ex_tile_q;
+  logic [2:0]        ex_tile_q;
   logic [7:0]        ex_scale_q;
   logic [3:0]        bias_q;
   logic signed [9:0] offset_next;
-  logic signed [9:0] offset [4];
+  logic signed [9:0] offset [8];
   logic signed [9:0] block_offset;
   logic signed [9:0] shift_full;
   logic signed [5:0] shift_clamped;
@@ -82,7 +82,7 @@ module agu_slice_check (
   // the block scale to it with a single adder.
   assign offset_next = $signed({{6{bias_q[3]}}, bias_q}) - $signed({2'b00, ex_scale_q}) - 10'sd10;
 
-  for (genvar tile = 0; tile < 4; tile++) begin : gen_tile
+  for (genvar tile = 0; tile < 8; tile++) begin : gen_tile
     logic              load;
     logic              tile_clk;
     logic signed [9:0] stored;

@@ -7,13 +7,13 @@ module agu_slice_read (
   input  logic               rd_valid,
   input  logic [1:0]         rd_bank,
   input  logic [7:0]         rd_row,
-  input  logic [6:0]         rd_tag,
+  input  logic [7:0]         rd_tag,
   input  logic [4:0]         rd_beat,
   input  logic [11:0]        rd_token,
   input  logic               sc_valid,
   input  logic [1:0]         sc_bank,
   input  logic [7:0]         sc_row,
-  input  logic [6:0]         sc_tag,
+  input  logic [7:0]         sc_tag,
 
   input  logic               write_valid,
   input  logic [1:0]         write_bank,
@@ -30,36 +30,37 @@ module agu_slice_read (
 
   output logic               element_valid,
   output logic [255:0]       element_data,
-  output logic [6:0]         element_tag,
-  output logic [1:0]         lookup_tile,
+  output logic [7:0]         element_tag,
+  output logic [2:0]         lookup_tile,
   output logic [4:0]         element_beat,
   output logic [11:0]        element_token,
   output logic               scale_valid,
   output logic [28:0]        scale_word,
-  output logic [6:0]         scale_tag
+  output logic [7:0]         scale_tag
 );
 
   logic        rd_valid_q;
   logic [1:0]  rd_bank_q;
   logic [7:0]  rd_row_q;
-  logic [6:0]  rd_tag_q;
+  logic [7:0]  rd_tag_q;
   logic [4:0]  rd_beat_q;
   logic [11:0] rd_token_q;
   logic        sc_valid_q;
   logic [1:0]  sc_bank_q;
   logic [7:0]  sc_row_q;
-  logic [6:0]  sc_tag_q;
+  logic [7:0]  sc_tag_q;
 
   logic [3:0]  read_hit;
   logic [3:0]  scale_hit;
   logic        macro_elem_valid;
   logic [3:0]  macro_elem_select;
-  logic [6:0]  macro_elem_tag;
+  logic [7:0]  macro_elem_tag;
   logic [4:0]  macro_elem_beat;
   logic [11:0] macro_elem_token;
   logic        macro_scale_valid;
   logic [3:0]  macro_scale_select;
-  logic [6:0]  macro_scale_tag;
+  logic [7:0]  macro_scale_tag;
+
   logic [255:0] element_data_next;
   logic [28:0]  scale_word_next;
 
@@ -127,7 +128,7 @@ module agu_slice_read (
     macro_scale_tag    <= sc_tag_q;
   end
 
-  assign lookup_tile = macro_elem_tag[6:5];
+  assign lookup_tile = macro_elem_tag[7:5];
 
   // register the selected bank
   always_comb begin

@@ -59,10 +59,11 @@ module agu_slot_mirror
   assign in_window = (head_beat == window[0]) | (head_beat == window[1]) | (head_beat == window[2]) | (head_beat == window[3]);
   assign drain = arrived_any & in_window;
 
-  // a slot drained at the next edge is free for the issue at that edge
+  // A slot drained at the next edge is free for the issue at that edge.
   assign slot_ok = below_depth | drain;
 
-  // count slots and arrivals; a block reaches the slice's reorder queue at the fifth edge after issue
+  // Count slots and arrivals. A block reaches the slice's reorder queue at the fifth
+  // edge after its issue.
   logic [COUNT_BITS-1:0] occupancy_next;
   logic [COUNT_BITS-1:0] arrived_next;
 

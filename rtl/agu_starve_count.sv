@@ -14,7 +14,7 @@ module agu_starve_count
 
   localparam int COUNT_BITS = $clog2(STARVE_LIMIT);
 
-  // sample the scheduler one edge late to keep the count off the issue path
+  // Sample the scheduler one edge late to keep the count off the issue path.
   logic [3:0]      valid_q;
   logic [3:0][4:0] seq_q;
   logic [3:0]      blocked_q;

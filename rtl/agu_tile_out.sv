@@ -12,8 +12,8 @@ module agu_tile_out
   input  logic                        head_last,
   input  logic [1023:0]               head_data,
   input  logic [3:0]                  head_error,
-  input  logic [3:0][7:0]             record_exp,
-  input  logic [3:0]                  record_bad,
+  input  logic [7:0][7:0]             record_exp,
+  input  logic [7:0]                  record_bad,
   output logic                        tile_valid,
   input  logic                        tile_ready,
   output logic [1023:0]               tile_data,
@@ -27,7 +27,7 @@ module agu_tile_out
   output logic [4:0]                  head_beat,
   output logic [BEAT_TABLE_DEPTH-1:0] head_select,
   output logic [BEAT_SLOTS-1:0]       head_slot,
-  output logic [1:0]                  head_tile,
+  output logic [2:0]                  head_tile,
   output logic [3:0][4:0]             window,
   output logic [2:0]                  ev_blocks,
   output logic [2:0]                  ev_block_errors,
@@ -46,9 +46,9 @@ module agu_tile_out
   always_comb begin
     exponent = '0;
     bad = 1'b0;
-    for (int record = 0; record < 4; record++) begin
-      exponent = exponent | (record_exp[record] & {8{head_tile == 2'(record)}});
-      bad = bad | (record_bad[record] & (head_tile == 2'(record)));
+    for (int record = 0; record < 8; record++) begin
+      exponent = exponent | (record_exp[record] & {8{head_tile == 3'(record)}});
+      bad = bad | (record_bad[record] & (head_tile == 3'(record)));
     end
   end
 
@@ -71,12 +71,12 @@ module agu_tile_out
       head_select <= {head_select[BEAT_TABLE_DEPTH-2:0], head_select[BEAT_TABLE_DEPTH-1]};
       head_slot <= {head_slot[BEAT_SLOTS-2:0], head_slot[BEAT_SLOTS-1]};
       if (head_end) begin
-        head_tile <= head_tile + 2'd1;
+        head_tile <= head_tile + 3'd1;
       end
     end
   end
 
-  // delay the drain window by one edge to match the slices' input register
+  // Delay the drain window by one edge to match the slices' input register.
   always_ff @(posedge clk) begin
     for (int offset = 0; offset < 4; offset++) begin
       if (!rst_n) begin

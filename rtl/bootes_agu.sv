@@ -96,19 +96,19 @@ module bootes_agu (
   logic [3:0]    rd_valid;
   logic [7:0]    rd_bank;
   logic [31:0]   rd_row;
-  logic [27:0]   rd_tag;
+  logic [31:0]   rd_tag;
   logic [19:0]   rd_beat;
   logic [47:0]   rd_token;
   logic [3:0]    sc_valid;
   logic [7:0]    sc_bank;
   logic [31:0]   sc_row;
-  logic [27:0]   sc_tag;
+  logic [31:0]   sc_tag;
   logic [3:0]    sc_ret_valid;
   logic [3:0]    sc_ret_ok;
   logic [31:0]   sc_ret_scale;
-  logic [7:0]    sc_ret_tile;
+  logic [11:0]   sc_ret_tile;
   logic          ex_valid;
-  logic [1:0]    ex_tile;
+  logic [2:0]    ex_tile;
   logic [7:0]    ex_scale;
   logic [4:0]    dr_head;
   logic [3:0]    dr_valid;
@@ -380,17 +380,17 @@ module bootes_agu (
     .rd_valid     (rd_valid[0]),
     .rd_bank      (rd_bank[1:0]),
     .rd_row       (rd_row[7:0]),
-    .rd_tag       (rd_tag[6:0]),
+    .rd_tag       (rd_tag[7:0]),
     .rd_beat      (rd_beat[4:0]),
     .rd_token     (rd_token[11:0]),
     .sc_valid     (sc_valid[0]),
     .sc_bank      (sc_bank[1:0]),
     .sc_row       (sc_row[7:0]),
-    .sc_tag       (sc_tag[6:0]),
+    .sc_tag       (sc_tag[7:0]),
     .sc_ret_valid (sc_ret_valid[0]),
     .sc_ret_ok    (sc_ret_ok[0]),
     .sc_ret_scale (sc_ret_scale[7:0]),
-    .sc_ret_tile  (sc_ret_tile[1:0]),
+    .sc_ret_tile  (sc_ret_tile[2:0]),
     .ex_valid     (ex_valid),
     .ex_tile      (ex_tile),
     .ex_scale     (ex_scale),
@@ -424,17 +424,17 @@ module bootes_agu (
     .rd_valid     (rd_valid[1]),
     .rd_bank      (rd_bank[3:2]),
     .rd_row       (rd_row[15:8]),
-    .rd_tag       (rd_tag[13:7]),
+    .rd_tag       (rd_tag[15:8]),
     .rd_beat      (rd_beat[9:5]),
     .rd_token     (rd_token[23:12]),
     .sc_valid     (sc_valid[1]),
     .sc_bank      (sc_bank[3:2]),
     .sc_row       (sc_row[15:8]),
-    .sc_tag       (sc_tag[13:7]),
+    .sc_tag       (sc_tag[15:8]),
     .sc_ret_valid (sc_ret_valid[1]),
     .sc_ret_ok    (sc_ret_ok[1]),
     .sc_ret_scale (sc_ret_scale[15:8]),
-    .sc_ret_tile  (sc_ret_tile[3:2]),
+    .sc_ret_tile  (sc_ret_tile[5:3]),
     .ex_valid     (ex_valid),
     .ex_tile      (ex_tile),
     .ex_scale     (ex_scale),
@@ -468,17 +468,17 @@ module bootes_agu (
     .rd_valid     (rd_valid[2]),
     .rd_bank      (rd_bank[5:4]),
     .rd_row       (rd_row[23:16]),
-    .rd_tag       (rd_tag[20:14]),
+    .rd_tag       (rd_tag[23:16]),
     .rd_beat      (rd_beat[14:10]),
     .rd_token     (rd_token[35:24]),
     .sc_valid     (sc_valid[2]),
     .sc_bank      (sc_bank[5:4]),
     .sc_row       (sc_row[23:16]),
-    .sc_tag       (sc_tag[20:14]),
+    .sc_tag       (sc_tag[23:16]),
     .sc_ret_valid (sc_ret_valid[2]),
     .sc_ret_ok    (sc_ret_ok[2]),
     .sc_ret_scale (sc_ret_scale[23:16]),
-    .sc_ret_tile  (sc_ret_tile[5:4]),
+    .sc_ret_tile  (sc_ret_tile[8:6]),
     .ex_valid     (ex_valid),
     .ex_tile      (ex_tile),
     .ex_scale     (ex_scale),
@@ -512,17 +512,17 @@ module bootes_agu (
     .rd_valid     (rd_valid[3]),
     .rd_bank      (rd_bank[7:6]),
     .rd_row       (rd_row[31:24]),
-    .rd_tag       (rd_tag[27:21]),
+    .rd_tag       (rd_tag[31:24]),
     .rd_beat      (rd_beat[19:15]),
     .rd_token     (rd_token[47:36]),
     .sc_valid     (sc_valid[3]),
     .sc_bank      (sc_bank[7:6]),
     .sc_row       (sc_row[31:24]),
-    .sc_tag       (sc_tag[27:21]),
+    .sc_tag       (sc_tag[31:24]),
     .sc_ret_valid (sc_ret_valid[3]),
     .sc_ret_ok    (sc_ret_ok[3]),
     .sc_ret_scale (sc_ret_scale[31:24]),
-    .sc_ret_tile  (sc_ret_tile[7:6]),
+    .sc_ret_tile  (sc_ret_tile[11:9]),
     .ex_valid     (ex_valid),
     .ex_tile      (ex_tile),
     .ex_scale     (ex_scale),
