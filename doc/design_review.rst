@@ -7,11 +7,20 @@ concrete cases through it, and the plan was fixed where a case failed. Rows
 DR-1 to DR-12 come from the first review and rows R2-1 to R2-6 from a second
 review of the revised plan. Each row gives the failing case, its severity, the
 fix or the reason for none, and the run that covers it. Later work that
-changes the architecture is reviewed the same way and added here.
+changes the architecture is reviewed the same way and added here. Row DR-13
+records the first such change, which widened the tags and the tile records
+after the sustained workload missed its target. Rows DR-2 and DR-5 give the
+sizes as they stand after DR-13.
 
 A run named ``test=NAME`` is a run of the top-level testbench. The flat timing
 script ``scripts/flat_timing.tcl`` is not written yet, and the top's sign-off
 drop analysis has not been run yet.
+
+The Murphi models ``model/murphi/agu_protocol.m`` and
+``model/murphi/agu_sched.m`` have not been updated for DR-13. They still model
+the earlier version with four tile records and element reads for the head's
+tile and the next. Until they are updated and run again, their results cover
+the message protocol and the deadlock argument at that size only.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -38,9 +47,12 @@ drop analysis has not been run yet.
        carried the third list's data and the beat at position 64 never
        filled.
      - serious
-     - Element reads only for the head's tile and the next, lookahead up to
-       three tiles past the head's tile, 7-bit tags and four exponent
-       entries per slice.
+     - Element reads only for the head's tile and the next two, lookahead up
+       to seven tiles past the head's tile, 8-bit tags, eight tile records
+       and eight exponent entries per slice, so no two blocks in flight share
+       a tag. These are the sizes after DR-13. The first fix had two issue
+       tiles, lookahead up to three tiles past the head's tile, 7-bit tags
+       and four records.
      - ``model/murphi/agu_sched.m``, ``test=short`` (short lists with
        ``tile_ready`` held low, then released)
    * - DR-3
@@ -66,8 +78,10 @@ drop analysis has not been run yet.
        k+2's scale reads started after tile k's last issue and its exponent
        arrived 13 to 14 edges later, giving 3.05 to 3.2 blocks per cycle.
      - serious
-     - The lookahead runs two tiles ahead of the element scheduler, and each
-       slice keeps a 32-entry scale queue matched by tag.
+     - The lookahead runs at least two tiles ahead of the element scheduler,
+       and each slice keeps a 32-entry scale queue matched by tag. After
+       DR-13 the lookahead can run up to seven tiles past the head's tile,
+       within the 32 scale-queue credits of each slice.
      - ``model/agu_cycle.py``, ``test=peak``
    * - DR-6
      - ``core_rst_n`` low for 10 cycles while the streamer drove ``wt_in``.
@@ -186,3 +200,19 @@ drop analysis has not been run yet.
        reset alone a new core access waits until the handshake is idle.
        CONFIG holds its old or new value and the gather keeps running.
      - ``test=fab_reset``
+   * - DR-13
+     - The sustained workload with four tile records and element reads only
+       for the head's tile and the next gave 3.338 blocks per cycle
+       (``test=workload``) against the specification's 3.5, and the cycle
+       model 3.29 to 3.47 over seeds 1 to 6. A short tile at a list end
+       takes a whole record and one of the two issue tiles, so issue stalled
+       behind such tiles.
+     - serious
+     - 8-bit tags with the tile index in bits 7:5, eight tile records and
+       eight exponent entries per slice, element reads for the head's tile
+       and the next two, and ``REORDER_DEPTH`` 7. The reducer registers the
+       scale returns, and the element scheduler reads a registered mask of
+       open tiles. The workload gives 3.646 and the peak run 4.000 blocks
+       per cycle, and the cycle model 3.66 to 3.71.
+     - ``test=workload``, ``model/agu_cycle.py sustained --records 8
+       --issue-tiles 3 --depth 7``

@@ -118,8 +118,9 @@ carries the block at the position of lane j, and element i of that block is in
    * - ``tile_last``
      - 1 on the last beat of a list, which also has ``tile_end``
    * - ``tile_error``
-     - bit j set when the block in lane j has a block error or a NaN element,
-       or when the tile's exponent is 255
+     - bit j set when the block in lane j has a block error or a NaN element.
+       On every beat of a tile whose exponent is 255, all four bits are set,
+       including those of lanes outside ``tile_mask``.
 
 Lanes outside ``tile_mask`` carry no block, and their data and error bits must
 be ignored. While ``tile_ready`` is low the unit keeps filling its beat buffer
@@ -319,9 +320,11 @@ Requests that meet
        access.
    * - A CONFIG or INJECT write during traffic
      - The new value applies to the entries and NoC writes accepted after the
-       AHB transfer has ended. Blocks in flight may use either value, and a
-       tile may mix them. You change CONFIG only while no list is in
-       flight.
+       AHB transfer has ended. Blocks in flight may use either value of
+       TOKEN_SHIFT or INJECT, and a tile may mix them. A new RESCALE_BIAS
+       applies to the tiles whose exponent is broadcast after the write, and
+       the lanes and ``tile_exp`` of one tile always use the same bias. You
+       change CONFIG only while no list is in flight.
    * - A PLL_CTRL write with a new ``FB_DIV`` while PLL_RESET is 0
      - PLL_RESET takes the written value, and ``FB_DIV`` is unchanged.
    * - A core register access during a core reset or while the PLL is
@@ -352,7 +355,11 @@ Slice partition interface
 ``agu_slice`` is hardened, and its ports form a timed partition boundary. Each
 slice input is captured in a register at the pin edge on the edge after the
 top drives it, and each output comes straight from a register. Each boundary
-path is therefore one register-to-register hop across the spine.
+path is therefore one register-to-register hop across the spine. The
+exceptions are ``clk`` and the scan ports, which have no pin register.
+``scan_mode`` goes straight to the SRAM chip enables and ``scan_en`` to the
+clock gates. ``scan_in`` is unconnected and ``scan_out`` tied low in the RTL
+until the chains are stitched.
 
 .. table:: Ports of agu_slice
 
@@ -370,25 +377,25 @@ path is therefore one register-to-register hop across the spine.
    ``rd_valid``        in    1       element read
    ``rd_bank``         in    2       bank of the read
    ``rd_row``          in    8       row of the read
-   ``rd_tag``          in    7       position mod 128
+   ``rd_tag``          in    8       position mod 256
    ``rd_beat``         in    5       BSN of the block's beat
    ``rd_token``        in    12      expected token index
    ``sc_valid``        in    1       scale read
    ``sc_bank``         in    2       bank of the scale read
    ``sc_row``          in    8       row of the scale read
-   ``sc_tag``          in    7       position mod 128
+   ``sc_tag``          in    8       position mod 256
    ``sc_ret_valid``    out   1       scale returned
    ``sc_ret_ok``       out   1       bit 28 correct and scale not 255
    ``sc_ret_scale``    out   8       scale
-   ``sc_ret_tile``     out   2       tag bits 6:5 of the scale read
+   ``sc_ret_tile``     out   3       tag bits 7:5 of the scale read
    ``ex_valid``        in    1       tile exponent broadcast
-   ``ex_tile``         in    2       tile index
+   ``ex_tile``         in    3       tile index (tag bits 7:5)
    ``ex_scale``        in    8       S, the tile's maximum valid scale, 0 if none
    ``dr_head``         in    5       BSN of the head beat
    ``dr_valid``        out   1       block presented
-   ``dr_data``         out   256     rescaled block
+   ``dr_data``         out   256     rescaled block, undefined while ``dr_valid`` is low
    ``dr_error``        out   1       block error or NaN element
-   ``cfg_bias``        in    4       RESCALE_BIAS
+   ``cfg_bias``        in    4       RESCALE_BIAS, taken with each tile exponent broadcast
    ``cfg_inject``      in    2       INJECT bits
    ``st_parity``       out   1       element parity mismatch event
    ``st_sparity``      out   1       scale word bit 28 mismatch event
@@ -420,12 +427,12 @@ input (edge 0), which for an element read is the issue register.
      - both element macros of ``rd_bank`` capture the address
    * -
      - 3
-     - read register after the bank mux
+     - read register after the bank mux, exponent entry of tile
+       ``rd_tag[7:5]`` registered
    * -
      - 4
      - scale queue head popped and its tag compared with ``rd_tag``,
-       parity, token and scale 255 checked, exponent entry read, shift
-       amounts registered
+       parity, token and scale 255 checked, shift amounts registered
    * -
      - 5
      - rescaled lanes written into the reorder FIFO, ``st_*`` registered
@@ -449,10 +456,11 @@ input (edge 0), which for an element read is the issue register.
        register loaded
    * - tile exponent
      - 1
-     - ``ex_*`` input register
+     - ``ex_*`` and ``cfg_bias`` input registers
    * -
      - 2
-     - exponent entry ``ex_tile`` written
+     - exponent entry ``ex_tile`` written with b - S - 10, where b is the
+       registered ``cfg_bias`` and S is ``ex_scale``
    * - write
      - 1
      - ``wr_*`` input register (w+2 counted from the NoC acceptance)
@@ -477,7 +485,10 @@ more than the tag:
   after its block's scale has returned, and the tile exponent broadcast at
   least one cycle before the element read.
 
-The scale queue accepts a push and a pop at the same edge while it is full.
+Because of the credits and the slot mirror, no push ever reaches a full scale
+queue or a full reorder FIFO, and the slice does not check for one. The
+``st_*`` outputs are independent, one per check, and several can pulse for
+the same block. The slice holds eight exponent entries, one per tile index.
 After reset ``dr_valid``, ``sc_ret_valid`` and ``st_*`` are low.
 
 PLL

@@ -121,12 +121,12 @@ Stream positions and tiles
 
 The blocks of all lists form one stream in list order, and each block gets a
 stream position p. This description counts positions without bound, and the
-design keeps only p mod 128, the block's tag. After the last
+design keeps only p mod 256, the block's 8-bit tag. After the last
 block of a list, p moves on to the next multiple of 32, and the next list
 starts a new tile.
 
 A tile is 32 consecutive positions starting at a multiple of 32. Its index is
-tag bits 6:5, which tells four tiles apart. A tile ends after 32 blocks or
+tag bits 7:5, which tells eight tiles apart. A tile ends after 32 blocks or
 at the last block of its list, which makes the last tile of a list short when
 the list length is not a multiple of 32. A tile's exponent is known only when
 the tile has ended. The last tile of a list therefore waits for the entry
@@ -160,19 +160,21 @@ elements, and the slices pair the two by tag.
 
 1. Token entries wait in a 64-entry queue. Two expanders read it, one for the
    scale lookahead and one for the element scheduler. The lookahead expander
-   runs ahead, and an entry is freed once the element expander has expanded
-   all of its blocks.
+   runs ahead, and an entry is freed once the element expander has copied it
+   into its two-entry prefetch buffer.
 2. The scale lookahead issues up to four scale reads per cycle from its
    16-entry window, no two in the same slice and oldest first in each slice.
    The slice reads the scale macro, checks bit 28 and the scale, pushes the
    scale word with its tag into its scale queue and returns the scale with a
    valid bit to the top.
-3. The reducer keeps the maximum valid scale S of each tile in four tile
+3. The reducer keeps the maximum valid scale S of each tile in eight tile
    records. When all scales of a tile have returned, it broadcasts S with the
-   tile index to all slices, which keep one exponent entry per tile index.
+   tile index to all slices, which keep eight exponent entries, one per tile
+   index.
 4. The element scheduler issues up to four blocks per cycle from its 16-entry
-   window, no two in the same slice. Within a slice it issues strictly oldest
-   first, and each slice receives its blocks in stream order. A block issues
+   window, no two in the same slice (see Scheduler windows). Within a slice
+   it issues strictly oldest first, and each slice receives its blocks in
+   stream order. A block issues
    only when its tile exponent was broadcast at least one cycle earlier, its
    slice has a free reorder slot and its bank is not claimed by a write.
 5. The slice reads both element macros of the bank and registers the selected
@@ -189,21 +191,41 @@ elements, and the slices pair the two by tag.
 Issue and lookahead limits
 --------------------------
 
-Three limits keep the 7-bit tags and 5-bit BSNs unambiguous.
+Three limits keep the 8-bit tags and 5-bit BSNs unambiguous.
 
 * The element scheduler issues a block only if its tile is the head's tile or
-  the next one (tile index minus the head's tile index, mod 4, is 0 or 1).
+  one of the next two (tile index minus the head's tile index, mod 8, is 0, 1
+  or 2).
 * A tile record is in use from the tile's first block in the lookahead
   expander until the tile's last beat is sent. The lookahead expander does
-  not start a tile whose record is in use. At most four tiles (128
+  not start a tile whose record is in use. At most eight tiles (256
   positions) are then in flight, and the lookahead can read scales up to
-  three tiles past the head's tile.
+  seven tiles past the head's tile. The 32 scale-queue credits of each slice
+  bound it as well, because a scale read holds its credit until the block's
+  element read issues. On whole tiles the scale reads then run at most four
+  tiles ahead of the element reads.
 * The element expander does not emit a block whose beat is 16 or more beats
   past the head beat, which bounds the beat table at 16 entries.
+
+The element expander also stays behind the lookahead expander. It takes an
+entry only after the lookahead expander has taken it, and it emits a block
+only after the lookahead has emitted that block. Without this guard the
+element expander could run ahead of the tile records on short lists, and a
+block could take the tag of a block still in flight.
 
 No two blocks in flight share a tag, and a slice's exponent entry is
 rewritten only after the last block of the tile that used it has been
 rescaled.
+
+Scheduler windows
+-----------------
+
+Each scheduler's 16-entry window is organized as four queues of four entries,
+one per slice. An expander emits up to four consecutive blocks of one entry in
+a cycle, and consecutive blocks always fall in four different slices, so each
+queue takes at most one block per cycle. A scheduler considers only the head
+of each queue, which is the oldest block of that slice. An expander holds back
+a block whose slice queue is full, together with the blocks after it.
 
 Entry queue
 -----------
@@ -211,21 +233,24 @@ Entry queue
 The lookahead expander must be able to lead the element expander by two tiles,
 because the element scheduler's window can hold blocks of one tile whose
 scales are not all read yet. An entry stays in the queue until the element
-expander has expanded it. With one block per entry, a lead of two tiles
-(64 positions) holds 64 entries. The queue therefore has 64 entries of 27 used
-bits.
+expander copies it into its two-entry prefetch buffer. With one block per
+entry, a lead of two tiles (64 positions) holds 64 entries. The queue
+therefore has 64 entries of 27 used bits.
 
 Scale queue
 -----------
 
-Each slice keeps a scale queue of 32 entries, each holding the 32-bit scale
-word and the 7-bit tag. Entries leave in stream order, because both the scale
+Each slice keeps a scale queue of 32 entries. An entry holds the 8-bit tag,
+the fields of the scale word that the element check needs and the result of
+the bit 28 check. Entries leave in stream order, because both the scale
 reads and the element reads of a slice are issued oldest first. The top holds
 a credit count of 32 per slice, takes one credit per scale read and returns it
 when the element read of that block issues. Thirty-two entries hold a whole
 tile, and a tile whose blocks all lie in one slice cannot deadlock the slice.
-A push and a pop can fall on the same edge while the queue is full, and the
-queue accepts both.
+A credit returns when an element read issues, and the scale read that uses
+it issues one edge later at the earliest. Its scale word reaches the queue at
+edge 5 counted from that element read, one edge after the element read has
+popped its entry at edge 4, so a push never finds the queue full.
 
 Reorder FIFO and the slot loop
 ------------------------------
@@ -237,9 +262,11 @@ moves the FIFO head into its output register if the head's beat lies within
 the drain window, and the earliest such move is at edge 6. The top mirrors
 each slice's drain decision from the head it sent and the blocks it issued,
 so a slot freed at edge 6 can be taken by an issue at the same edge. The slot
-loop is therefore six edges, and ``REORDER_DEPTH`` = 6 keeps a slice at one
-block per cycle. No slot is reserved, because the slice holding the oldest
-unsent block has no younger blocks in its slots.
+loop is therefore six edges, and six slots are the fewest that keep a slice
+at one block per cycle. ``REORDER_DEPTH`` is 7 (see Throughput). No slot is
+reserved, because the slice holding the oldest unsent block has no younger
+blocks in its slots. The slot mirror never lets an issue take a slot beyond
+``REORDER_DEPTH``, so no block arrives at a full FIFO.
 
 Drain window and beat buffer
 ----------------------------
@@ -270,7 +297,10 @@ rounded to nearest with ties to even for t < 0. The lane value q is the
 magnitude with the element's sign, as 8-bit two's complement, from -127 to
 +127. A negative zero gives 0, and -128 never occurs.
 
-The top sends ``tile_exp`` = S - b with the tile. The element's value is then
+The top sends ``tile_exp`` = S - b with the tile. Each slice stores
+b - S - 10 for a tile when its exponent is broadcast, and the check stage adds
+the block scale to it. The slice's bias is therefore that of the broadcast,
+the same value that the top uses for ``tile_exp``. The element's value is then
 close to q * 2^(tile_exp - 127), the same bias as E8M0. With the default bias
 the element 448 in the block with the tile's largest scale maps to 112.
 
@@ -325,7 +355,8 @@ Either sets the block's lane bit of ``tile_error``.
      - beat content not defined
    * - tile without a valid scale, or S - b below 0 or above 254
      - reducer
-     - ``tile_exp`` = 255, every lane of the tile flagged
+     - ``tile_exp`` = 255, all four ``tile_error`` bits set on every beat of
+       the tile
 
 A scale counts as valid when bit 28 is correct and the scale is not 255. The
 slice checks this at the scale read and returns the result with the scale, so
@@ -340,7 +371,8 @@ its scale takes part in the tile maximum. A foreign block can therefore lower
 the resolution of the other blocks in its tile.
 
 The slices report each check as a one-cycle event, which sets its sticky bit
-in ERR_STATUS. ERR_COUNT counts delivered blocks whose lane error bit was set,
+in ERR_STATUS. Every check has its own event, and one block can raise
+several. ERR_COUNT counts delivered blocks whose lane error bit was set,
 BLOCK_COUNT counts delivered blocks and LIST_COUNT counts delivered list ends.
 The Bootes-AGU interface document gives the register fields.
 
@@ -359,7 +391,8 @@ uses 7.
    0     issue register                              top, centre of the spine
    1     slice input register                        slice, pin edge
    2     SRAM captures the address                   slice macros
-   3     read register after the bank mux            slice, above its banks
+   3     read register after the bank mux, tile      slice, above its banks
+         exponent entry looked up
    4     scale queue pop, tag, parity and token      slice
          checks, shift amounts
    5     rescaled lanes into the reorder FIFO        slice
@@ -372,13 +405,14 @@ The spare edge is not used, and no station may be added on the return path
 from the slices. A return station would lengthen the window loop to five
 edges, and the four-beat buffer would cap the output at 16 blocks in five
 cycles (3.2 blocks per cycle). Keeping four blocks per cycle would then need
-five beats, a 20-position window, and element reads two tiles past the head's
-tile, because a block would have to issue 36 positions ahead of the head. That
-lead breaks the issue limit above, which the 7-bit tags depend on.
+five beats and a 20-position window, and blocks would issue 36 positions
+ahead of the head.
 
 With 7 edges the lead at full rate is 32 positions. A beat sent at edge T was
 filled at T-1, presented at T-2 and issued at T-8, when the head was 8 beats
-back. Each block then issues within the head's tile or the next.
+back. On whole tiles each block then issues within the head's tile or the
+next. The third issue tile serves short tiles at list ends, which hold few
+blocks but take a whole tile index each.
 
 Throughput
 ==========
@@ -402,8 +436,29 @@ uses these settings:
 ``REORDER_DEPTH`` can be set from 4 to 7. Because the slot loop is six edges,
 a depth D below 6 caps each slice at D/6 blocks per cycle and the unit at
 4D/6 (2.67 at 4, 3.33 at 5). That is below the sustained target, and only 6
-and 7 can meet it. The depth is chosen after the first synthesis to come
-nearest the planned size, and the sustained figure is restated for it.
+and 7 can meet it. The depth is the one whose slice comes nearest the planned
+24,000 cells. Run synth-1 gave about 15,100 cells per slice at depth 6,
+including the 12 macros, and every depth from 4 to 7 stays well below the
+plan. ``REORDER_DEPTH`` is therefore 7, and the rates below are measured at
+that depth.
+
+.. table:: Measured rates at REORDER_DEPTH = 7
+
+   ===============================  ================
+   Run                              Blocks per cycle
+   ===============================  ================
+   ``test=workload`` (sustained)    3.646
+   ``test=peak``                    4.000
+   cycle model, seeds 1 to 6        3.66 to 3.71
+   ===============================  ================
+
+The cycle model runs the same workload with
+``python3 model/agu_cycle.py sustained --records 8 --issue-tiles 3 --depth 7
+--seed N``. Its defaults still describe the earlier four records, two issue
+tiles and depth 6. Note that the model broadcasts a tile exponent six edges
+after the last scale read of the tile, one edge earlier than the RTL (see
+Reducer), so its figures are slightly optimistic. The testbench figure is the
+one that counts against the target.
 
 Writes
 ======
@@ -444,11 +499,22 @@ starvation.
 Reducer
 -------
 
-The reducer holds four tile records, indexed by tile index. A record collects
+The reducer holds eight tile records, indexed by tile index. A record collects
 the number of scales expected and returned, the maximum valid scale S and the
-flags of the tile. When the last scale of an ended tile returns, the reducer
-broadcasts S and the tile index to all four slices and computes ``tile_exp``
-= S - b and the overflow flag for the output.
+flags of the tile. When the last scale of an ended tile has returned, the
+reducer broadcasts S and the tile index to all four slices and computes
+``tile_exp`` = S - b and the overflow flag for the output. It broadcasts one
+tile per cycle, the complete tile nearest the head first.
+
+The reducer registers the scale returns at the spine before merging them
+into the records, and it picks the tile to broadcast from the registered
+records, because the merge over eight records takes most of a cycle. Counted
+from a scale read's issue register (edge 0), the return reaches the slice's
+output register at edge 4, the reducer's input register at 5 and the record
+at 6, and the broadcast is registered at 7. The element scheduler reads a
+mask of open tiles formed from registers only (within the three issue tiles,
+with the exponent sent), so the element read of the tile can issue at
+edge 8.
 
 Registers
 =========
@@ -706,7 +772,9 @@ Sizes from the first synthesis
 
 The figures below are first-cut estimates. They are replaced by the figures of
 run synth-1, and the floorplan, the scan chains and ``REORDER_DEPTH`` are set
-from them.
+from them. Run synth-1 synthesized the slice at depth 6 with 7-bit tags and
+four exponent entries. ``REORDER_DEPTH`` has been set from it, and the
+remaining figures are filled in from the flow.
 
 .. list-table:: Sizes from the first synthesis
    :header-rows: 1
@@ -747,15 +815,16 @@ from them.
    * - ``REORDER_DEPTH``
      - 6 or 7, nearest the planned size
      - 6
-     - to be filled from run synth-1
+     - 7, since every depth stays well below 24,000 cells
    * - Sustained rate
      - cycle model and sustained workload at that depth
      - 3.5 or more
-     - to be filled from run synth-1
+     - 3.646 (``test=workload``), 3.66 to 3.71 (cycle model)
    * - Slice cells
      - synthesized count
      - 24,000
-     - to be filled from run synth-1
+     - 15,115 at depth 6 including the 12 macros (14,745 um2, of which
+       about 2,100 um2 standard cells)
    * - Top cells
      - synthesized count
      - 16,000
@@ -769,9 +838,10 @@ from them.
      - about 2,600
      - to be filled from run synth-1
 
-The slice flop estimate is about 4,100, mostly the reorder FIFO (6 x 262
-bits), the scale queue (32 x 39 bits), the write input register (287 bits)
-and the read, rescale and output registers. The top's is about 10,300, mostly
+The first-cut slice flop estimate, made for depth 6 and 7-bit tags, is about
+4,100, mostly the reorder FIFO (6 x 262 bits), the scale queue (32 x 39
+bits), the write input register (287 bits) and the read, rescale and output
+registers. The top's is about 10,300, mostly
 the beat buffer (4,096 bits), the entry queue (64 x 27 bits), the weight
 stations (3 x 517 bits), the two windows and the write registers. The beat
 buffer and the entry queue alone make the top larger than its planned 16,000
