@@ -165,7 +165,7 @@ including F2 and works from F3.
      - After the release
    * - ``noc_wr_ready``, ``tok_ready``
      - low as soon as the reset asserts, without a clock edge
-     - low at R1 and R2, high at R3 or R4
+     - low at R1, R2 and R3, high from R4
    * - ``tile_valid``
      - low as soon as the reset asserts, without a clock edge
      - low until the first beat is complete

@@ -892,6 +892,26 @@ module bootes_agu_tb;
     end
   endtask
 
+  // Ready outputs after core_rst_n rises between edges with the PLL locked,
+  // so the next edge is R1: low at R1 and R2, high at R3 or R4.
+  task automatic check_ready_release();
+    logic [4:1] tok_seen;
+    logic [4:1] noc_seen;
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+      tok_seen[edge_number] = tok_ready;
+      noc_seen[edge_number] = noc_wr_ready;
+      @(negedge core_clk_out);
+    end
+    $display("[%0.3f ns] ready after release at R1..R4: tok_ready %b, noc_wr_ready %b", $realtime,
+             {<<{tok_seen}}, {<<{noc_seen}});
+    if ((tok_seen[3:1] != 3'b000) || (noc_seen[3:1] != 3'b000)) begin
+      fail("core reset release: a ready output high at R1, R2 or R3");
+    end
+    if (!tok_seen[4] || !noc_seen[4]) begin
+      fail("core reset release: a ready output still low at R4");
+    end
+  endtask
+
   // runs
 
   task automatic run_smoke();
@@ -1072,6 +1092,82 @@ module bootes_agu_tb;
     check_registers("short");
   endtask
 
+  // With tile_ready low, 16 blocks of the other two slices fill the drain
+  // window, so slice held takes at most REORDER_DEPTH element reads and its
+  // scale credit runs out in the third list. The last block (slice blocked,
+  // bank 0) then waits on its written bank behind an older block that waits
+  // for credit, so noc_wr_ready must stay high until tile_ready rises. The
+  // addresses assume TOKEN_SHIFT 4.
+  task automatic credit_wait(input int held, input int blocked);
+    int row;
+    int cycles;
+    int filler;
+    int victim;
+
+    ready_mode = 1;
+    for (int k = 0; k < 8; k++) begin
+      filler = 0;
+      for (int slice = 0; slice < 4; slice++) begin
+        if ((slice != held) && (slice != blocked)) begin
+          tok_q.push_back(make_entry(k, slice, 1, (k == 7) && (filler == 1)));
+          filler++;
+        end
+      end
+    end
+    for (int k = 0; k < 32; k++) begin
+      tok_q.push_back(make_entry(k / 4, 4 * (k % 4) + held, 1, k == 31));
+    end
+    for (int k = 0; k < 8; k++) begin
+      tok_q.push_back(make_entry(8 + k / 4, 4 * (k % 4) + held, 1, k == 7));
+    end
+    victim = 16 + blocked;
+    tok_q.push_back(make_entry(1, blocked, 1, 1'b1));
+
+    // stream writes to the victim's bank with the output held
+    row = 16;
+    wr_ready_drops = 0;
+    for (cycles = 0; cycles < 200; cycles++) begin
+      if (wr_q.size() < 2) begin
+        push_write((row << 4) + blocked, random_elements(), rnd_range(118, 126));
+        row = (row == 255) ? 16 : row + 1;
+      end
+      wait_core(1);
+    end
+    if (tok_q.size() != 0) begin
+      fail($sformatf("writes: %0d entries not taken with tile_ready low", tok_q.size()));
+    end
+    if (wr_ready_drops != 0) begin
+      fail($sformatf("writes: slices %0d/%0d: noc_wr_ready low on %0d cycles, no oldest block kept by a write",
+                     held, blocked, wr_ready_drops));
+    end
+
+    // release the output, after which the victim is the oldest and must get through
+    ready_mode = 0;
+    wr_ready_drops = 0;
+    cycles = 0;
+    while ((tok_q.size() != 0) || model.busy()) begin
+      if (cycles >= 200) begin
+        break;
+      end
+      if (wr_q.size() < 2) begin
+        push_write((row << 4) + blocked, random_elements(), rnd_range(118, 126));
+        row = (row == 255) ? 16 : row + 1;
+      end
+      wait_core(1);
+      cycles++;
+    end
+    if (cycles >= 200) begin
+      fail($sformatf("writes: slices %0d/%0d: lists not delivered 200 cycles after tile_ready rose", held,
+                     blocked));
+    end
+    if (wr_ready_drops == 0) begin
+      fail($sformatf("writes: noc_wr_ready never dropped while block 0x%03h waited on its bank", victim));
+    end
+    $display("[%0.3f ns] writes: slices %0d/%0d delivered %0d cycles after release, noc_wr_ready low %0d times",
+             $realtime, held, blocked, cycles, wr_ready_drops);
+    wait_writes();
+  endtask
+
   // rewrite a 32-block tile with scales below 130 and one block at 130
   task automatic prepare_tile(input int base, input int max_block);
     for (int i = 0; i < 32; i++) begin
@@ -1222,6 +1318,18 @@ module bootes_agu_tb;
     end
     $display("[%0.3f ns] writes: finished after %0d cycles", $realtime, cycles);
     wait_writes();
+
+    // every slice held by credit against every slice held by writes
+    $display("[%0.3f ns] writes: write streams while the lookahead waits for scale-queue credit",
+             $realtime);
+    for (int held = 0; held < 4; held++) begin
+      for (int blocked = 0; blocked < 4; blocked++) begin
+        if (blocked != held) begin
+          credit_wait(held, blocked);
+        end
+      end
+    end
+    wait_writes();
     check_registers("writes");
   endtask
 
@@ -1259,6 +1367,16 @@ module bootes_agu_tb;
     tok_q.push_back(make_entry(3, 120, 16, 1'b1));
     wait_idle(1000, "token mismatch");
     check_registers("token mismatch");
+    clear_status();
+
+    // token mismatch from lane 0 to lane 3 of seven beats in a row, so every
+    // lane of every beat slot gets a flagged block, lane 3 from each slice
+    $display("[%0.3f ns] errors: token mismatch in every lane of every beat slot", $realtime);
+    for (int k = 0; k < 4; k++) begin
+      tok_q.push_back(make_entry(3, 124 + k, 32, 1'b1));
+    end
+    wait_idle(1000, "token mismatch in every lane");
+    check_registers("token mismatch in every lane");
     clear_status();
 
     // token mismatch in the high token bits: the address wraps to token 1
@@ -1336,6 +1454,16 @@ module bootes_agu_tb;
     set_config(7, -2);
     check_registers("saturation");
 
+    // block scales 0 to 7 under a tile maximum of 252, so d - 10 falls below -256
+    $display("[%0.3f ns] errors: block scales 245 to 252 below the tile maximum", $realtime);
+    for (int i = 0; i < 16; i++) begin
+      push_write(944 + i, random_elements(), (i == 5) ? 252 : i % 8);
+    end
+    wait_writes();
+    tok_q.push_back(make_entry(7, 48, 16, 1'b1));
+    wait_idle(1000, "wide scale range");
+    check_registers("wide scale range");
+
     // every E4M3 code at shifts from +7 to -15, NaN codes included
     $display("[%0.3f ns] errors: every element code over the bias range", $realtime);
     for (int block = 0; block < 64; block++) begin
@@ -1395,6 +1523,7 @@ module bootes_agu_tb;
     while (model.total_blocks < 300) begin
       wait_core(1);
     end
+    reg_check(REG_ERR_STATUS, 32'h0, "core_reset: ERR_STATUS in traffic before the reset");
     reset_between_edges(1'b0);
     push_write(1500, random_elements(), 120);
     wait_core(3);
@@ -1411,6 +1540,9 @@ module bootes_agu_tb;
     @(negedge core_clk_out);
     #0.1;
     core_rst_n = 1'b1;
+    fork
+      check_ready_release();
+    join_none
     tok_q.push_back(make_entry(0, 3, 20, 1'b1));
     push_write(64, random_elements(), 123);
     update_drive(1'b0);
@@ -1434,6 +1566,7 @@ module bootes_agu_tb;
     while (model.total_blocks < 900) begin
       wait_core(1);
     end
+    reg_check(REG_ERR_STATUS, 32'h0, "core_reset: ERR_STATUS in traffic before the PLL unlock");
 
     // PLL unlocked in mid-traffic, and a core reset while unlocked
     $display("[%0.3f ns] core_reset: PLL unlocked between edges", $realtime);
