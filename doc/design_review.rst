@@ -17,10 +17,13 @@ script ``scripts/flat_timing.tcl`` is not written yet, and the top's sign-off
 drop analysis has not been run yet.
 
 The Murphi models ``model/murphi/agu_protocol.m`` and
-``model/murphi/agu_sched.m`` have not been updated for DR-13. They still model
-the earlier version with four tile records and element reads for the head's
-tile and the next. Until they are updated and run again, their results cover
-the message protocol and the deadlock argument at that size only.
+``model/murphi/agu_sched.m`` are run by ``make model`` at several sizes. Their
+default constants describe the earlier version with four tile records and
+element reads for the head's tile and the next. The runs ``protocol_issue3``,
+``sched_issue3`` and ``sched_records8`` set three issue tiles and, in the last,
+eight tile records, which is the design after DR-13. Every run passes and every
+planted fault of ``make faults`` is found. What the models leave out is listed
+in the specification, section Verification.
 
 .. list-table:: Review findings
    :header-rows: 1

@@ -767,6 +767,32 @@ analysis loads each slice with these 38 mW of SRAM power plus the slice's logic
 power from its own power analysis. The top grid then carries the full current
 of the slices.
 
+Verification
+============
+
+The reference models in ``model/`` come before the RTL. ``agu_model.py`` gives
+the exact output beats of a case (configuration, writes and token lists), and
+``agu_cycle.py`` models the schedulers, tile records, slot mirror and beat
+buffer edge by edge. ``make -C model throughput`` prints the throughput tables
+and ``make -C model trace`` the issue trace of a small case.
+
+Two Murphi models check the protocol and the scheduler pipeline at the
+smallest sizes at which requests collide. ``make model`` runs them (Debian
+package rumur, C compiled with ``-O2 -mcx16``) and ``make -C model faults``
+plants one fault at a time, each of which must be found. The protocol model
+delivers messages at issue, keeps one scale-return register, lets a slice see
+``dr_head`` at most one beat late and reduces data to block and tile identity.
+It leaves out writes, errors, resets, registers and the beat table. The
+scheduler model has one lane per beat (two with a one-beat buffer), two
+positions per tile, expanders that take one block per cycle, a starvation
+limit of 3 and writes to slice 0 only. Free write streams are checked with one
+slice only, because two slices ran past five minutes.
+
+The top-level testbench ``tb/bootes_agu_tb.sv`` is written from this
+specification and the interface document. Its nine runs check every beat at
+the ports against the testbench's own model and check ``wt_out`` against
+``wt_in`` three edges earlier in every cycle.
+
 Sizes from the first synthesis
 ==============================
 
