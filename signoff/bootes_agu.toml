@@ -1,10 +1,27 @@
 include = "signoff/bootes_agu.limits.toml"
 design = "designs/bootes_agu.json"
 
+# The flow stops at placement for now; the routed database and GDS paths
+# are the ones the routing stages will write.
 [files]
-synth = "build/bootes_agu/1_2_yosys.v"
-odb = "build/bootes_agu/6_final.odb"
-gds = "build/bootes_agu/6_final.gds"
+synth = "build/bootes_agu/results/1_2_yosys.v"
+odb = "build/bootes_agu/results/6_final.odb"
+gds = "build/bootes_agu/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/bootes_agu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/bootes_agu_shift.sdc"]
+
+# The forwarded core clock is timed like core_clk.
+[[timing.clock]]
+name = ["core_clk_out"]
+period_ns = 0.9375
+uncertainty_ns = [0.008, 0.030]
+optional = true
 
 [[macro]]
 name = "fakeram_256x128"
@@ -20,6 +37,14 @@ model = ["views/core_pll/core_pll_model.sv"]
 
 [[macro]]
 name = "agu_slice"
-lef = "build/agu_slice/agu_slice.lef"
-gds = "build/agu_slice/6_final.gds"
-lib = { SS = "build/agu_slice/agu_slice_SS.lib", TT = "build/agu_slice/agu_slice_TT.lib", FF = "build/agu_slice/agu_slice_FF.lib" }
+lef = "build/agu_slice/views/agu_slice.lef"
+gds = "build/agu_slice/results/6_final.gds"
+lib = { slow = "build/agu_slice/views/agu_slice_slow.lib", fast = "build/agu_slice/views/agu_slice_fast.lib" }
+
+# Scan chains are stitched after placement; the RTL declares the ports and
+# ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"

@@ -1,0 +1,12 @@
+# agu_slice after global placement
+
+# Drop the logic band fence: every cell is in the band now, and the buffers
+# that repair adds later belong to no group.
+set block [ord::get_db_block]
+set region [$block findRegion logic_band]
+if { $region != "NULL" } {
+  odb::dbRegion_destroy $region
+  puts "band fence removed"
+}
+
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]

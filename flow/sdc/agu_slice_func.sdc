@@ -1,0 +1,77 @@
+# agu_slice functional mode
+
+source /opt/signoff/sdc.tcl
+
+# core clock
+set period 937.5
+create_clock -name core_clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The memories have a typical view only, so their delays carry a 10% derate
+# in place of 5%.
+set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
+# test inputs
+# Hold scan mode and scan enable low, the functional values of the memory
+# enables, clock gates and scan multiplexers.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets against the mean clock arrival at the slice registers
+set outside [at_mean_arrival core_clk]
+set budget [expr {0.65 * $period}]
+
+proc constrain_inputs {ports} {
+  upvar outside outside budget budget
+  set_input_delay {*}$outside -max $budget [get_ports $ports]
+  set_input_delay {*}$outside -min 0 [get_ports $ports]
+}
+
+proc constrain_outputs {ports} {
+  upvar outside outside budget budget
+  set_output_delay {*}$outside -max $budget [get_ports $ports]
+  set_output_delay {*}$outside -min 0 [get_ports $ports]
+}
+
+# reset
+constrain_inputs rst_n
+
+# write
+constrain_inputs {wr_valid wr_bank[*] wr_row[*] wr_data[*] wr_scale[*] wr_token[*]}
+
+# element read
+constrain_inputs {rd_valid rd_bank[*] rd_row[*] rd_tag[*] rd_beat[*] rd_token[*]}
+
+# scale read and scale return
+constrain_inputs {sc_valid sc_bank[*] sc_row[*] sc_tag[*]}
+constrain_outputs {sc_ret_valid sc_ret_ok sc_ret_scale[*] sc_ret_tile[*]}
+
+# tile exponent
+constrain_inputs {ex_valid ex_tile[*] ex_scale[*]}
+
+# drain
+constrain_inputs {dr_head[*]}
+constrain_outputs {dr_valid dr_data[*] dr_error}
+
+# configuration
+constrain_inputs {cfg_bias[*] cfg_inject[*]}
+
+# status events
+constrain_outputs {st_parity st_sparity st_token st_nan st_scale st_tag}
+
+# scan chains
+constrain_inputs {scan_in[*]}
+constrain_outputs {scan_out[*]}
