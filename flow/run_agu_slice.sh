@@ -23,7 +23,7 @@ mkdir -p "$build"
 # abstract and timing views, one session for each corner
 if [ "$target" = views ]; then
   source_stage=${VIEW_SOURCE:-3_place}
-  for corner in slow fast; do
+  for corner in slow typical fast; do
     echo "agu_slice: $corner view from $source_stage into $build/views"
     flow run RUN_SCRIPT=flow/agu_slice/views.tcl RUN_LOG_NAME_STEM="views_$corner" \
       CORNERS="$corner" VIEW_SOURCE="$source_stage" VIEW_SDC="${VIEW_SDC:-3_place}" VIEW_DIR="$build/views" "$@"

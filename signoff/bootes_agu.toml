@@ -39,7 +39,7 @@ model = ["views/core_pll/core_pll_model.sv"]
 name = "agu_slice"
 lef = "build/agu_slice/views/agu_slice.lef"
 gds = "build/agu_slice/results/6_final.gds"
-lib = { slow = "build/agu_slice/views/agu_slice_slow.lib", fast = "build/agu_slice/views/agu_slice_fast.lib" }
+lib = { slow = "build/agu_slice/views/agu_slice_slow.lib", typical = "build/agu_slice/views/agu_slice_typical.lib", fast = "build/agu_slice/views/agu_slice_fast.lib" }
 
 # Scan chains are stitched after placement; the RTL declares the ports and
 # ties scan_out low.

@@ -1,0 +1,200 @@
+# PLL supply and bumps
+
+source [file join [file dirname [info script]] geometry.tcl]
+fp_compute
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Free the keep-out ring that pdn.tcl held for the PLL supply
+foreach obstruction $::fp(ring_obstructions) {
+  odb::dbObstruction_destroy $obstruction
+}
+
+proc supply_wire {net} {
+  set net_obj [[ord::get_db_block] findNet $net]
+  return [odb::dbSWire_create $net_obj ROUTED]
+}
+
+proc supply_rect {wire layer x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  odb::dbSBox_create $wire [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] STRIPE
+}
+
+# Fill the overlap of two crossing shapes with single-cut vias at the deck's pitch
+proc supply_vias {wire via x0 y0 x1 y1 pitch} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set tech_via [[ord::get_db_tech] findVia $via]
+  set margin 0.04
+  set columns [expr {max(1, int(($x1 - $x0 - 2 * $margin) / $pitch) + 1)}]
+  set rows [expr {max(1, int(($y1 - $y0 - 2 * $margin) / $pitch) + 1)}]
+  set start_x [expr {($x0 + $x1 - ($columns - 1) * $pitch) / 2.0}]
+  set start_y [expr {($y0 + $y1 - ($rows - 1) * $pitch) / 2.0}]
+  for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+      odb::dbSBox_create $wire $tech_via \
+        [expr {round(($start_x + $i * $pitch) * $dbu)}] \
+        [expr {round(($start_y + $j * $pitch) * $dbu)}] STRIPE
+    }
+  }
+}
+
+# Bump landing on M9, drawn as a pin of its supply net
+proc supply_bump {net x y width height} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net_obj [$block findNet $net]
+  set bterm [$block findBTerm $net]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net_obj $net]
+    $bterm setSigType [$net_obj getSigType]
+    $bterm setIoType INOUT
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M9] \
+    [expr {round(($x - $width / 2.0) * $dbu)}] [expr {round(($y - $height / 2.0) * $dbu)}] \
+    [expr {round(($x + $width / 2.0) * $dbu)}] [expr {round(($y + $height / 2.0) * $dbu)}]
+  $bpin setPlacementStatus FIRM
+}
+
+# PLL supply bars, read from its LEF: M6 rows that reach both side edges
+set pll_inst {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "core_pll"} {
+    set pll_inst $inst
+  }
+}
+if {[$pll_inst getOrient] ne "R0"} {
+  utl::error FLW 9030 "core_pll must stand R0 for its supply bars to be read."
+}
+set bars {}
+foreach iterm [$pll_inst getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[[$geometry getTechLayer] getName] ne "M6"} continue
+      lappend bars [list [$net getName] \
+        [expr {$::fp(pll_y0) + [fp_um [$geometry yMin]]}] \
+        [expr {$::fp(pll_y0) + [fp_um [$geometry yMax]]}]]
+    }
+  }
+}
+if {![llength $bars]} {
+  utl::error FLW 9031 "core_pll has no M6 supply bars to join."
+}
+
+# Middle of the widest gap between shared M7 straps inside x_lo to x_hi, so
+# that a ground strap there can climb past the ring to the shared mesh
+proc core_m7_gap {x_lo x_hi} {
+  set best {}
+  for {set k 0} {$k * $::fp(m7_pitch) < $::fp(die_w)} {incr k} {
+    set vdd [expr {$::fp(m7_offset) + $k * $::fp(m7_pitch)}]
+    set vss [expr {$vdd + $::fp(m7_width) + $::fp(m7_spacing)}]
+    foreach {a b} [list $vdd $vss $vss [expr {$vdd + $::fp(m7_pitch)}]] {
+      set mid [expr {($a + $::fp(m7_width) + $b) / 2.0}]
+      if {$mid - 0.5 > $x_lo && $mid + 0.5 < $x_hi} {
+        set best $mid
+      }
+    }
+  }
+  return $best
+}
+
+# Each side ring carries a VDDPLL strap at its outer edge and a VSS strap in
+# a gap of the shared M7 straps, joined to the bars on M6. VDDPLL rises
+# through three M8 feeds to a bump strap on M9 beside the PLL. VSS climbs on
+# M7 to the first ground strap of the shared M8 mesh above the keep-out.
+set vddpll [supply_wire VDDPLL]
+set vss [supply_wire VSS]
+set strap_w 0.544
+set bump_w 1.6
+set bar_y0 [tcl::mathfunc::min {*}[lmap bar $bars {lindex $bar 1}]]
+set bar_y1 [tcl::mathfunc::max {*}[lmap bar $bars {lindex $bar 2}]]
+
+foreach side {left right} {
+  if {$side eq "left"} {
+    set vdd_x0 [expr {$::fp(keepout_x0) + 0.6}]
+    set edge $::fp(pll_x0)
+    set gap [core_m7_gap $::fp(keepout_x0) $::fp(pll_x0)]
+  } else {
+    set vdd_x0 [expr {$::fp(keepout_x1) - 0.6 - $strap_w}]
+    set edge $::fp(pll_x1)
+    set gap [core_m7_gap $::fp(pll_x1) $::fp(keepout_x1)]
+  }
+  if {$gap eq ""} {
+    utl::error FLW 9032 "No room for the PLL ground strap in the $side ring."
+  }
+  set vdd_x1 [expr {$vdd_x0 + $strap_w}]
+  set vss_x0 [expr {$gap - $strap_w / 2.0}]
+  set vss_x1 [expr {$gap + $strap_w / 2.0}]
+
+  # bars out to the straps
+  foreach bar $bars {
+    lassign $bar net y0 y1
+    if {$net eq "VDDPLL"} {
+      supply_rect $vddpll M6 [expr {min($vdd_x0, $edge)}] $y0 [expr {max($vdd_x1, $edge)}] $y1
+      supply_vias $vddpll VIA67 $vdd_x0 $y0 $vdd_x1 $y1 0.08
+    } else {
+      supply_rect $vss M6 [expr {min($vss_x0, $edge)}] $y0 [expr {max($vss_x1, $edge)}] $y1
+      supply_vias $vss VIA67 $vss_x0 $y0 $vss_x1 $y1 0.08
+    }
+  }
+  supply_rect $vddpll M7 $vdd_x0 $bar_y0 $vdd_x1 $bar_y1
+
+  # VDDPLL bump strap between the two ring straps, fed on M8
+  set bump_x [expr {($vdd_x0 + $vdd_x1 + $vss_x0 + $vss_x1) / 4.0}]
+  set bump_x0 [expr {$bump_x - $bump_w / 2.0}]
+  set bump_x1 [expr {$bump_x + $bump_w / 2.0}]
+  supply_rect $vddpll M9 $bump_x0 $::fp(pll_y0) $bump_x1 $::fp(pll_y1)
+  foreach fraction {0.2 0.5 0.8} {
+    set y [expr {$::fp(pll_y0) + $fraction * $::fp(pll_h)}]
+    set feed_y0 [expr {$y - $bump_w / 2.0}]
+    set feed_y1 [expr {$y + $bump_w / 2.0}]
+    supply_rect $vddpll M8 [expr {min($vdd_x0, $bump_x0)}] $feed_y0 [expr {max($vdd_x1, $bump_x1)}] $feed_y1
+    supply_vias $vddpll VIA78 $vdd_x0 $feed_y0 $vdd_x1 $feed_y1 0.08
+    supply_vias $vddpll VIA89 $bump_x0 $feed_y0 $bump_x1 $feed_y1 0.114
+  }
+  supply_bump VDDPLL $bump_x [expr {($::fp(pll_y0) + $::fp(pll_y1)) / 2.0}] $bump_w 16.0
+
+  # VSS up to the shared mesh
+  set target {}
+  foreach wire [[$block findNet VSS] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+      set y0 [fp_um [$box yMin]]
+      if {$y0 > $::fp(keepout_y1) && [fp_um [$box xMin]] < $vss_x0 && [fp_um [$box xMax]] > $vss_x1
+          && ($target eq "" || $y0 < [lindex $target 0])} {
+        set target [list $y0 [fp_um [$box yMax]]]
+      }
+    }
+  }
+  if {$target eq ""} {
+    utl::error FLW 9033 "No ground strap on M8 above the PLL keep-out."
+  }
+  lassign $target target_y0 target_y1
+  supply_rect $vss M7 $vss_x0 $bar_y0 $vss_x1 $target_y1
+  supply_vias $vss VIA78 $vss_x0 $target_y0 $vss_x1 $target_y1 0.08
+  puts [format "PLL supply, %s ring: VDDPLL strap at %.3f, VSS strap at %.3f to M8 at %.3f, bump at %.3f" \
+    $side $vdd_x0 $vss_x0 $target_y0 $bump_x]
+}
+
+# VDD and VSS bumps on the 40 um array, alternating like a checkerboard. The
+# site over the PLL has none, and its two neighbours are the VDDPLL bumps.
+set bumps 0
+for {set column -20} {$column <= 20} {incr column} {
+  set x [expr {$::fp(bump_x0) + $column * $::fp(bump_pitch)}]
+  if {$x < 20.0 || $x > $::fp(die_w) - 20.0} continue
+  for {set row 0} {$row < 20} {incr row} {
+    set y [expr {$::fp(bump_y0) + $row * $::fp(bump_pitch)}]
+    if {$y > $::fp(die_h) - 8.0} continue
+    if {$row == 0 && abs($column) <= 1} continue
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set strap_x [expr {$x + ($net eq "VDD" ? -1 : 1) * $::fp(mesh_pair) / 2.0}]
+    supply_bump $net $strap_x $y $::fp(mesh_width) 16.0
+    incr bumps
+  }
+}
+puts "Placed $bumps VDD and VSS bumps on a $::fp(bump_pitch) um array"
