@@ -1,0 +1,31 @@
+=======
+Mutants
+=======
+
+``signoff run signoff/bootes_agu.toml --only mutants -j 4`` takes about eight
+minutes. On commit 7ce1b1c with the testbench of that commit it caught 25 of
+30 mutants in the full draw (26 needed) and 19 of 20 in control logic::
+
+  FAIL  mutants      1 of 2 items passed, 468 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+        note: survivor 5 (all): rtl/agu_slice_check.sv:113: u_slice0.u_check.shift_full[8] stuck at 1
+        note: survivor 14 (all): rtl/agu_beat_buffer.sv:39: 'dr_error[slice] & source[slice]' stuck at 0 ...
+        note: survivor 21 (all): rtl/agu_starve_count.sv:49: bit 4 of a constant inverted in 'age < 5'd16' ...
+        note: survivor 27 (all): rtl/agu_clock_mux.sv:19: u_fab_clk_mux.select_func stuck at 1 ...
+        note: survivor 30 (all): rtl/agu_reset_sync.sv:14: u_core_rst_sync.stage1 is never reset
+        note: survivor 95 (control): rtl/agu_slot_mirror.sv:35: ... rd_valid[0] stuck at 1 ...
+
+Each survivor was answered with a check written from the specification
+(commit e771d7e). A tile with scales hundreds apart catches 5, error blocks in
+every lane of every beat slot catch 14, a credit-stalled block under a
+one-bank write stream for every pair of slices catches 21, and ERR_STATUS
+reads during clean traffic catch 95. Afterwards 28 of 30 were caught in the
+full draw and 20 of 20 in control logic.
+
+Survivor 30 released the reset synchronizer one edge early, which the
+interface then allowed ("high at R3 or R4"). The interface now states that
+both ready outputs rise at R4 and the core reset run checks it. Survivor 27
+(the fabric clock mux select held in functional position) has no effect at
+the ports that the specification defines in scan mode; the scan shift
+simulation of the stitched netlist is where it will be caught, and it stays
+listed until then.
