@@ -36,7 +36,7 @@ of commit 7ce1b1c with the testbench of commit e771d7e and the flow of commit
 | Slice pin channels | at most 10 um | 7.49 um | slice run D |
 | Slice setup at SS, placed | WNS no worse than -47 ps | +17.0 ps (ideal clocks) | slice run D |
 | Slice global route | no overflow | 6,269 overflow | slice run D |
-| Top setup at SS, placed | WNS no worse than -47 ps | -1.6 ps at global route (ideal clocks) | top run 3, `runs/top-place.rst` |
+| Top setup at SS, placed | WNS no worse than -47 ps | -1.6 ps at global route inside the spine (ideal clocks, stand-in slice timing); slice pins open | top run 3, `runs/top-place.rst` |
 | SLVT share | at most 35% of cells | 17.9% in the placed slice | slice run D |
 | Timing, drop, DRC, LVS at sign-off | `signoff/*.limits.toml` | not run | no routed layout yet |
 
