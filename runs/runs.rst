@@ -81,3 +81,12 @@ the record named in the last column.
      - not run
      - 101,533 with slices
      - ``top-place.rst``
+   * - top 4 (stand-in slice timing)
+     - global route
+     - +25.7 placed, -14.0 at global route
+     - 0 / -112
+     - -7.4
+     - 0
+     - not run
+     - 7,712 of cells (30.6%)
+     - ``top-place.rst``

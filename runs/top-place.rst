@@ -42,9 +42,26 @@ expander's admission check (beat limit, lookahead guard) into the expander's
 candidate registers, 13 cells of logic. Design area with the slices is
 101,533 um2, 80% of the core.
 
-Run 4 (in progress at commit 7c7d029) shows the slice pins as the worst
-endpoints in its first repair iteration (-174 ps at ``u_slice2/sc_row[6]``).
-The paths between the levels are therefore open: the slice's views must come
-from a run with its clock tree, and the budgets between the levels must be
-derived from placed figures, before the top's figure means anything at the
-slice pins. The README gives run 3's figure as the spine's own.
+Run 4 used the real slice LEF (165.92 x 139.36 um) with the same stand-in
+Liberty, and put the upper slices' M6 pins on track. After placement and
+repair setup WNS was +25.7 ps (TNS 0), and at global route -14.0 ps
+(TNS -112 ps) with no overflow on any layer and 860 mm of wire. The top holds
+46,871 cells (10,852 scan flops, 8,825 buffers, 15.5% SLVT), 7,712 um2 of
+cells on 30.6% of the free core. Worst slack by interface at global route:
+AHB 6.2 ps, tokens 25.6 ps, tile outputs 28.2 ps, into the slices 81.7 ps,
+wt_out 103 ps, NoC 240 ps, wt_in 261 ps. The worst paths are logic depth, not
+wire: the head beat register into the element expander (14 cells, 767 ps of
+cells against 14 ps of wire), ``cfg_bias`` into the reducer's overflow flag,
+and the AHB address into ``ahb_hrdata``.
+
+The slice puts its pins on M4 and M6, and a copy flipped top to bottom (MX,
+R180) cannot have both layers on track: ``place_macro`` refuses with
+MPL-0005. The flow puts the M6 pins on track and leaves the M4 pins 0.008 um
+off, and ``scripts/check_floorplan_top.tcl`` fails on it (337 pins off track
+on each upper slice). The slice's pins must move to one horizontal layer.
+The check was also seen to fail on a damaged run 1 database (a slice turned
+R0, a tile pin moved to the bottom edge, the keep-out blockage deleted, a pin
+on M8): four failures, exit 1.
+
+The slice's timing is still a stand-in, so the paths between the levels are
+open until the slice's views come from a run with its clock tree.

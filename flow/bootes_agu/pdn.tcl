@@ -12,7 +12,7 @@ add_global_connection -net {VDDPLL} -inst_pattern {.*} -pin_pattern {^VDDPLL$} -
 global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS} -secondary_power {VDDPLL}
 
-# Keep the shared grid out of the PLL's keep-out ring on M6 and above while the
+# Keep the main grid out of the PLL's keep-out ring on M6 and above while the
 # grid is built. The ring then carries only the PLL's own supply, which
 # supply.tcl draws once these temporary obstructions are gone.
 set ::fp(ring_obstructions) {}

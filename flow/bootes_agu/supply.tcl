@@ -86,8 +86,8 @@ if {![llength $bars]} {
   utl::error FLW 9031 "core_pll has no M6 supply bars to join."
 }
 
-# Middle of the widest gap between shared M7 straps inside x_lo to x_hi, so
-# that a ground strap there can climb past the ring to the shared mesh
+# Middle of the widest gap between the main grid's M7 straps inside x_lo to x_hi, so
+# that a ground strap there can climb past the ring to the main mesh
 proc core_m7_gap {x_lo x_hi} {
   set best {}
   for {set k 0} {$k * $::fp(m7_pitch) < $::fp(die_w)} {incr k} {
@@ -104,9 +104,9 @@ proc core_m7_gap {x_lo x_hi} {
 }
 
 # Each side ring carries a VDDPLL strap at its outer edge and a VSS strap in
-# a gap of the shared M7 straps, joined to the bars on M6. VDDPLL rises
+# a gap of the main grid's M7 straps, joined to the bars on M6. VDDPLL rises
 # through three M8 feeds to a bump strap on M9 beside the PLL. VSS climbs on
-# M7 to the first ground strap of the shared M8 mesh above the keep-out.
+# M7 to the first ground strap of the main M8 mesh above the keep-out.
 set vddpll [supply_wire VDDPLL]
 set vss [supply_wire VSS]
 set strap_w 0.544
@@ -159,7 +159,7 @@ foreach side {left right} {
   }
   supply_bump VDDPLL $bump_x [expr {($::fp(pll_y0) + $::fp(pll_y1)) / 2.0}] $bump_w 16.0
 
-  # VSS up to the shared mesh
+  # VSS up to the main mesh
   set target {}
   foreach wire [[$block findNet VSS] getSWires] {
     foreach box [$wire getWires] {

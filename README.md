@@ -36,7 +36,7 @@ of commit 7ce1b1c with the testbench of commit e771d7e and the flow of commit
 | Slice pin channels | at most 10 um | 7.49 um | slice run D |
 | Slice setup at SS, placed | WNS no worse than -47 ps | +17.0 ps (ideal clocks) | slice run D |
 | Slice global route | no overflow | 6,269 overflow | slice run D |
-| Top setup at SS, placed | WNS no worse than -47 ps | -1.6 ps at global route inside the spine (ideal clocks, stand-in slice timing); slice pins open | top run 3, `runs/top-place.rst` |
+| Top setup at SS, placed | WNS no worse than -47 ps | +25.7 ps placed, -14.0 ps at global route, no overflow (ideal clocks, stand-in slice timing); slice pins open | top run 4, `runs/top-place.rst` |
 | SLVT share | at most 35% of cells | 17.9% in the placed slice | slice run D |
 | Timing, drop, DRC, LVS at sign-off | `signoff/*.limits.toml` | not run | no routed layout yet |
 
@@ -51,6 +51,7 @@ because every testbench run passes.
 - The slice does not route yet: run D overflows by 6,269 in global routing,
   mostly on M5 over the macro row and on M6 between the scale macros. The
   scale-macro placement has to change, and the plan's floorplan with it.
+- The upper slices (MX, R180) cannot have both their M4 and M6 pins on track, so `scripts/check_floorplan_top.tcl` fails (337 pins off track on each); the slice's pins must move to one layer.
 - The top holds about 10,300 flops, so its four scan chains would carry about
   2,600 flops each against the target of about 1,500.
 - The top synthesizes to more cells than its planned 16,000 (the beat buffer
