@@ -16,12 +16,19 @@ sdc = ["flow/sdc/bootes_agu_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/bootes_agu_shift.sdc"]
 
-# The forwarded core clock is timed like core_clk.
+# The forwarded core clock is timed like core_clk in func, and follows
+# scan_clk through the clock mux in shift.
 [[timing.clock]]
 name = ["core_clk_out"]
+modes = ["func"]
 period_ns = 0.9375
 uncertainty_ns = [0.008, 0.030]
-optional = true
+
+[[timing.clock]]
+name = ["core_clk_out"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -118,4 +118,5 @@ It runs the function checks of both levels and the mutants, takes `agu_slice`
 through global placement and checks the placed database (no unconstrained
 endpoint, no constraint that matches nothing, legal macros, every supply pin
 connected), holds it to the floorplan and scan targets, synthesizes the top
-and runs `signoff run --early` on both levels.
+and runs `signoff run --early` on both levels. It took 22 minutes on this
+machine, with the flow pinned to 4 threads.
