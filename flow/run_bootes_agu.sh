@@ -25,7 +25,7 @@ fi
 source flow/common/stamps.sh
 slice_views=${SLICE_VIEW_DIR:-build/agu_slice/views}
 synth_inputs=(rtl/*.sv flow/sdc/bootes_agu_*.sdc flow/bootes_agu/config.mk)
-place_inputs=(flow/bootes_agu/{geometry,macros,pdn,pins,supply,post_global_place}.tcl
+place_inputs=(flow/bootes_agu/{geometry,macros,pdn,pins,supply,spine_thin,post_global_place}.tcl
               flow/common/{scan_swap,scan_stitch,scan_enable_repair,report_timing,report_paths,set_rc}.tcl
               views/core_pll/* "$slice_views"/agu_slice.lef "$slice_views"/agu_slice_*.lib)
 # A placed slice's views carry no insertion delay; the tree step asks for it.

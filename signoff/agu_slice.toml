@@ -16,9 +16,67 @@ sdc = ["flow/sdc/agu_slice_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/agu_slice_shift.sdc"]
 
-# Slice port budgets: every slice port is registered at the pin edge, so the
-# top keeps 65% of the period for its launch or capture register and the
-# wire across the spine, and the slice the rest.
+# Slice port budgets, derived from the top's timing by
+# scripts/port_budgets.sh (doc/budgets.rst; estimates from the tree databases
+# of top run 9 and slice run I). Each entry names the share of the period
+# that the top takes outside the slice, -min first and -max second, and the
+# SDC's figures are the same. Where the early figure is negative, the top
+# changes an input, or needs an output held, before the slice's registers
+# see the edge.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_pct = [10, 50]
+
+[[timing.port]]
+name = ["wr_*"]
+modes = ["func"]
+input_pct = [-1, 43]
+
+[[timing.port]]
+name = ["rd_*"]
+modes = ["func"]
+input_pct = [-1, 45]
+
+[[timing.port]]
+name = ["sc_valid", "sc_bank*", "sc_row*", "sc_tag*"]
+modes = ["func"]
+input_pct = [-1, 34]
+
+[[timing.port]]
+name = ["sc_ret_*"]
+modes = ["func"]
+output_pct = [-4, 26]
+
+[[timing.port]]
+name = ["ex_*"]
+modes = ["func"]
+input_pct = [4, 40]
+
+[[timing.port]]
+name = ["dr_*"]
+modes = ["func"]
+input_pct = [7, 48]
+output_pct = [-2, 39]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_pct = [11, 51]
+
+[[timing.port]]
+name = ["st_*"]
+modes = ["func"]
+output_pct = [-2, 25]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0, 63]
+output_pct = [1, 62]
+
+# The rest, scan ports in func and functional ports in shift, keep the first
+# guess of 65%; nothing captures them in that mode.
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]

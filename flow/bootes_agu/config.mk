@@ -70,6 +70,7 @@ export SKIP_REPORT_METRICS    = 1
 # Placement
 export PLACE_DENSITY         ?= 0.60
 export TNS_END_PERCENT        = 100
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/spine_thin.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL         = flow/common/scan_enable_repair.tcl
 export POST_DETAIL_PLACE_TCL  = flow/common/report_timing.tcl

@@ -18,11 +18,15 @@ set ::fp(m7_pitch) 10.8
 set ::fp(m7_offset) 2.0
 
 # Bump array and the M8 and M9 mesh under it: a VDD and a VSS strap 5 um apart
-# every 20 um, so each bump of the 40 um array lands on a strap of its net
+# every 10 um, so each bump of the 40 um array lands on a strap of its net.
+# At 1.6 um straps every 20 um the top grid dropped 4.71% of VDD against its
+# 2% share (top run 8), most of it in spreading from each bump through the
+# mesh. The straps are now 2 um wide, the widest that the technology allows
+# on M8, at half the pitch: two and a half times the metal for each net.
 set ::fp(bump_pitch) 40.0
-set ::fp(mesh_pitch) 20.0
+set ::fp(mesh_pitch) 10.0
 set ::fp(mesh_pair) 5.0
-set ::fp(mesh_width) 1.6
+set ::fp(mesh_width) 2.0
 
 proc fp_um {dbu} {
   return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]

@@ -50,7 +50,9 @@ add_pdn_connect -grid {top} -layers {M2 M5}
 add_pdn_connect -grid {top} -layers {M5 M6}
 add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid {top} -layers {M7 M8} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
+# Between the mesh straps every second cut of the deck's pitch is enough,
+# and keeps the via count of each crossing under a hundred.
+add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.228 0.228}
 
 # Slices: the M7 straps drop onto their M6 supply pins
 define_pdn_grid -name {slices} -voltage_domains {CORE} -macro -cells {agu_slice} \

@@ -1,5 +1,14 @@
 # bootes_agu after global placement
 
+# Drop the partial blockage of spine_thin.tcl, which the legalizer would read
+# as a full one.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if { [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100 } {
+    odb::dbBlockage_destroy $blockage
+    puts "partial blockage removed"
+  }
+}
+
 # The top's own flops form chains 12 to 15. Chains 0 to 11 run through the
 # slices, whose scan ports the RTL connects.
 set ::env(SCAN_CHAINS) {12 13 14 15}

@@ -179,6 +179,53 @@ foreach side {left right} {
   supply_vias $vss VIA78 $vss_x0 $target_y0 $vss_x1 $target_y1 0.08
   puts [format "PLL supply, %s ring: VDDPLL strap at %.3f, VSS strap at %.3f to M8 at %.3f, bump at %.3f" \
     $side $vdd_x0 $vss_x0 $target_y0 $bump_x]
+
+  # Bridge the main mesh's M8 ground straps that the keep-out cuts across the
+  # ring to the VSS strap. The grid generator ends a cut strap up to 10 um
+  # short of the ring. With the climb above alone, the PLL's ground rose
+  # 57 mV (top run 8). A bridge that would touch a VDDPLL shape on M8 is left
+  # out.
+  set keep_clear {}
+  foreach box [[$block findNet VDDPLL] getSWires] {
+    foreach shape [$box getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M8"} {
+        lappend keep_clear [list [fp_um [$shape yMin]] [fp_um [$shape yMax]]]
+      }
+    }
+  }
+  set bridges 0
+  foreach wire [[$block findNet VSS] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+      set y0 [fp_um [$box yMin]]
+      set y1 [fp_um [$box yMax]]
+      if {$y1 > $::fp(keepout_y1) || $y1 < $bar_y0} continue
+      if {$side eq "left"} {
+        set end [fp_um [$box xMax]]
+        if {$end > $::fp(keepout_x0) + 0.01 || $end < $::fp(keepout_x0) - 10.0} continue
+        set x0 [expr {$end - 0.5}]
+        set x1 $vss_x1
+      } else {
+        set end [fp_um [$box xMin]]
+        if {$end < $::fp(keepout_x1) - 0.01 || $end > $::fp(keepout_x1) + 10.0} continue
+        set x0 $vss_x0
+        set x1 [expr {$end + 0.5}]
+      }
+      set clear 1
+      foreach span $keep_clear {
+        lassign $span c0 c1
+        if {$y0 < $c1 + 0.2 && $y1 > $c0 - 0.2} {
+          set clear 0
+        }
+      }
+      if {!$clear} continue
+      supply_rect $vss M8 $x0 $y0 $x1 $y1
+      set via_y0 [expr {max($y0, $bar_y0)}]
+      supply_vias $vss VIA78 $vss_x0 $via_y0 $vss_x1 $y1 0.08
+      incr bridges
+    }
+  }
+  puts "PLL supply, $side ring: $bridges ground bridges on M8"
 }
 
 # VDD and VSS bumps on the 40 um array, alternating like a checkerboard. The

@@ -40,47 +40,55 @@ if { !$timing_view } {
 set_load 5 [all_outputs]
 
 # port budgets against the mean clock arrival at the slice registers
+#
+# Each group's budget is the share of the period that the top takes outside
+# the slice, derived from the top's timing by scripts/port_budgets.sh as
+# doc/budgets.rst describes (estimates from the tree databases of top run 9
+# and slice run I). The first figure is the -min: the earliest that the top
+# changes an input, or the latest that it needs an output held, in percent of
+# the period and negative before the edge. The second is the -max.
 set outside [at_mean_arrival core_clk]
-set budget [expr {0.65 * $period}]
 
-proc constrain_inputs {ports} {
-  upvar outside outside budget budget
-  set_input_delay {*}$outside -max $budget [get_ports $ports]
-  set_input_delay {*}$outside -min 0 [get_ports $ports]
+proc constrain_inputs {ports early late} {
+  upvar outside outside period period
+  set_input_delay {*}$outside -max [expr {$late / 100.0 * $period}] [get_ports $ports]
+  set_input_delay {*}$outside -min [expr {$early / 100.0 * $period}] [get_ports $ports]
 }
 
-proc constrain_outputs {ports} {
-  upvar outside outside budget budget
-  set_output_delay {*}$outside -max $budget [get_ports $ports]
-  set_output_delay {*}$outside -min 0 [get_ports $ports]
+proc constrain_outputs {ports early late} {
+  upvar outside outside period period
+  set_output_delay {*}$outside -max [expr {$late / 100.0 * $period}] [get_ports $ports]
+  set_output_delay {*}$outside -min [expr {$early / 100.0 * $period}] [get_ports $ports]
 }
 
 # reset
-constrain_inputs rst_n
+constrain_inputs rst_n 10 50
 
 # write
-constrain_inputs {wr_valid wr_bank[*] wr_row[*] wr_data[*] wr_scale[*] wr_token[*]}
+constrain_inputs {wr_valid wr_bank[*] wr_row[*] wr_data[*] wr_scale[*] wr_token[*]} -1 43
 
 # element read
-constrain_inputs {rd_valid rd_bank[*] rd_row[*] rd_tag[*] rd_beat[*] rd_token[*]}
+constrain_inputs {rd_valid rd_bank[*] rd_row[*] rd_tag[*] rd_beat[*] rd_token[*]} -1 45
 
 # scale read and scale return
-constrain_inputs {sc_valid sc_bank[*] sc_row[*] sc_tag[*]}
-constrain_outputs {sc_ret_valid sc_ret_ok sc_ret_scale[*] sc_ret_tile[*]}
+constrain_inputs {sc_valid sc_bank[*] sc_row[*] sc_tag[*]} -1 34
+constrain_outputs {sc_ret_valid sc_ret_ok sc_ret_scale[*] sc_ret_tile[*]} -4 26
 
 # tile exponent
-constrain_inputs {ex_valid ex_tile[*] ex_scale[*]}
+constrain_inputs {ex_valid ex_tile[*] ex_scale[*]} 4 40
 
 # drain
-constrain_inputs {dr_head[*]}
-constrain_outputs {dr_valid dr_data[*] dr_error}
+constrain_inputs {dr_head[*]} 7 48
+constrain_outputs {dr_valid dr_data[*] dr_error} -2 39
 
 # configuration
-constrain_inputs {cfg_bias[*] cfg_inject[*]}
+constrain_inputs {cfg_bias[*] cfg_inject[*]} 11 51
 
 # status events
-constrain_outputs {st_parity st_sparity st_token st_nan st_scale st_tag}
+constrain_outputs {st_parity st_sparity st_token st_nan st_scale st_tag} -2 25
 
 # scan chains
-constrain_inputs {scan_in[*]}
-constrain_outputs {scan_out[*]}
+# With scan enable low nothing captures scan_in and scan_out only follows the
+# last flop of its chain, so they keep the first guess of 65%.
+constrain_inputs {scan_in[*]} 0 65
+constrain_outputs {scan_out[*]} 0 65

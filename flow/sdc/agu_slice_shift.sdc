@@ -32,35 +32,38 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets against the mean clock arrival at the slice registers
+#
+# The scan ports take the budgets derived from the top (doc/budgets.rst,
+# estimates from the tree databases of top run 9 and slice run I), as the
+# -min and -max in percent of the period.
 set outside [at_mean_arrival scan_clk]
-set budget [expr {0.65 * $period}]
 
-proc constrain_inputs {ports} {
-  upvar outside outside budget budget
-  set_input_delay {*}$outside -max $budget [get_ports $ports]
-  set_input_delay {*}$outside -min 0 [get_ports $ports]
+proc constrain_inputs {ports early late} {
+  upvar outside outside period period
+  set_input_delay {*}$outside -max [expr {$late / 100.0 * $period}] [get_ports $ports]
+  set_input_delay {*}$outside -min [expr {$early / 100.0 * $period}] [get_ports $ports]
 }
 
-proc constrain_outputs {ports} {
-  upvar outside outside budget budget
-  set_output_delay {*}$outside -max $budget [get_ports $ports]
-  set_output_delay {*}$outside -min 0 [get_ports $ports]
+proc constrain_outputs {ports early late} {
+  upvar outside outside period period
+  set_output_delay {*}$outside -max [expr {$late / 100.0 * $period}] [get_ports $ports]
+  set_output_delay {*}$outside -min [expr {$early / 100.0 * $period}] [get_ports $ports]
 }
 
 # scan chains
-constrain_inputs {scan_in[*]}
-constrain_outputs {scan_out[*]}
+constrain_inputs {scan_in[*]} 0 63
+constrain_outputs {scan_out[*]} 0 62
 
 # functional ports
-# These are quiet during shift, and keep the functional budget on the scan
+# These are quiet during shift, and keep the first guess of 65% on the scan
 # clock so that no register or port is left unconstrained.
-constrain_inputs {rst_n}
-constrain_inputs {wr_valid wr_bank[*] wr_row[*] wr_data[*] wr_scale[*] wr_token[*]}
-constrain_inputs {rd_valid rd_bank[*] rd_row[*] rd_tag[*] rd_beat[*] rd_token[*]}
-constrain_inputs {sc_valid sc_bank[*] sc_row[*] sc_tag[*]}
-constrain_outputs {sc_ret_valid sc_ret_ok sc_ret_scale[*] sc_ret_tile[*]}
-constrain_inputs {ex_valid ex_tile[*] ex_scale[*]}
-constrain_inputs {dr_head[*]}
-constrain_outputs {dr_valid dr_data[*] dr_error}
-constrain_inputs {cfg_bias[*] cfg_inject[*]}
-constrain_outputs {st_parity st_sparity st_token st_nan st_scale st_tag}
+constrain_inputs {rst_n} 0 65
+constrain_inputs {wr_valid wr_bank[*] wr_row[*] wr_data[*] wr_scale[*] wr_token[*]} 0 65
+constrain_inputs {rd_valid rd_bank[*] rd_row[*] rd_tag[*] rd_beat[*] rd_token[*]} 0 65
+constrain_inputs {sc_valid sc_bank[*] sc_row[*] sc_tag[*]} 0 65
+constrain_outputs {sc_ret_valid sc_ret_ok sc_ret_scale[*] sc_ret_tile[*]} 0 65
+constrain_inputs {ex_valid ex_tile[*] ex_scale[*]} 0 65
+constrain_inputs {dr_head[*]} 0 65
+constrain_outputs {dr_valid dr_data[*] dr_error} 0 65
+constrain_inputs {cfg_bias[*] cfg_inject[*]} 0 65
+constrain_outputs {st_parity st_sparity st_token st_nan st_scale st_tag} 0 65
