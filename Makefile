@@ -69,6 +69,7 @@ slice-views:
 
 slice-final:
 	$(ALONE) NUM_CORES=$(NUM_CORES) flow/run_agu_slice.sh finish
+	$(ALONE) NUM_CORES=$(NUM_CORES) flow/run_agu_slice.sh eco
 
 slice-views-final:
 	$(ALONE) VIEW_SOURCE=6_final NUM_CORES=$(NUM_CORES) flow/run_agu_slice.sh views

@@ -146,7 +146,7 @@ the top's registers, so the two levels are balanced within 8 ps.
    scan           output     shift     12    51.4     51.6      62         1
    =============  =========  =====  =====  ======  =======  ======  ========
 
-Every late budget fits within the 65% that the slice is built for. The scan
+Every late budget fits within the 65% that the slice was first built for. The scan
 ports come closest (63% of the 10 ns scan period), because the top spends
 half of that period outside the chip. Among the functional groups, the
 configuration and reset inputs take the most (51% and 50%), since they fan
@@ -158,12 +158,15 @@ at most 6 ps before the slices' registers see the clock (``rd_token[0]`` of
 ``u_slice0``). The outputs are worse, because the top's capturing registers
 need the scale return held up to 32 ps after the edge (``sc_ret_scale[3]``
 of ``u_slice0``), and the drain and status outputs up to 14 ps. The check
-fails on these six groups until the slice's constraints take the negative
-``-min``, as the entries below ask.
+failed on these six groups while the slice's constraints assumed ``-min 0``.
 
-The entries below carry these budgets. The ``"*"`` entry of the slice
-configuration must then keep only the driver and the load, because an entry
-after ``"*"`` can only tighten it.
+The slice's constraints carry these budgets in both files that sign-off
+reads: ``flow/sdc/agu_slice_func.sdc`` and ``flow/sdc/agu_slice_shift.sdc``
+give each group its ``-min`` and ``-max``, and ``signoff/agu_slice.toml``
+holds the same figures as the entries below, ahead of a ``"*"`` entry that
+keeps the first guess of 65% for the scan ports in ``func`` and the
+functional ports in ``shift``, where nothing captures them. The slice runs
+from J on are built against them.
 
 .. code-block:: toml
 

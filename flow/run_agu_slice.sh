@@ -38,6 +38,20 @@ if [ "$target" = grt ]; then
   exit 0
 fi
 
+# repair on the routed database, then the final report, views' sources and
+# GDS again from its result (flow/common/eco_repair.tcl)
+if [ "$target" = eco ]; then
+  eco=$build/reports/eco
+  echo "agu_slice: repair on the routed database in $build, figures in $eco"
+  flow run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
+    ECO_INPUT=5_route.odb ECO_SPEF="$eco/input.spef" ECO_LABEL=before ECO_REPORT="$eco" "$@"
+  flow run RUN_SCRIPT=flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_REPORT="$eco" "$@"
+  flow do-6_report do-gds "$@"
+  flow run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_after \
+    ECO_INPUT=6_final.odb ECO_SPEF="$eco/output.spef" ECO_LABEL=after ECO_REPORT="$eco" "$@"
+  exit 0
+fi
+
 # a script of its own on the results, which it must not touch
 if [ "$target" = run ]; then
   flow run "$@"

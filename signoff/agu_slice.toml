@@ -1,8 +1,7 @@
 include = "signoff/agu_slice.limits.toml"
 design = "designs/agu_slice.json"
 
-# The flow stops at placement for now; the routed database and GDS paths
-# are the ones the routing stages will write.
+# The routed database and GDS of flow/run_agu_slice.sh finish and eco
 [files]
 synth = "build/agu_slice/results/1_2_yosys.v"
 odb = "build/agu_slice/results/6_final.odb"

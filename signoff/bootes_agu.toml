@@ -1,8 +1,7 @@
 include = "signoff/bootes_agu.limits.toml"
 design = "designs/bootes_agu.json"
 
-# The flow stops at placement for now; the routed database and GDS paths
-# are the ones the routing stages will write.
+# The routed database and GDS of flow/run_bootes_agu.sh finish
 [files]
 synth = "build/bootes_agu/results/1_2_yosys.v"
 odb = "build/bootes_agu/results/6_final.odb"

@@ -1,0 +1,254 @@
+# Repair on the routed database
+#
+# The flow leaves out repair after global routing (SKIP_INCREMENTAL_REPAIR),
+# because the global router's incremental pass after it did not end, so the
+# routed layout keeps the slew and hold misses that only its own wires show.
+# This stage repairs them on the routed database with its extracted
+# parasitics at the slow and fast corners together:
+#
+#   1. read the routed wires' parasitics, which eco_extract.tcl wrote in a
+#      session of its own (extracting in this session left the detailed
+#      router with 2,849 broken nets), and the constraints against them;
+#   2. buffer the output ports that the scan chains left driven by a flop;
+#   3. repair slew, capacitance and fanout, then setup and hold;
+#   4. legalize the new and resized cells alone, the rest locked;
+#   5. take the wires off every net whose pins changed and route again,
+#      incrementally, then place the filler cells again.
+#
+# ECO_INPUT names the routed database (default 5_route.odb in RESULTS_DIR),
+# ECO_OUTPUT the database written (default 6_1_fill.odb), and ECO_REPORT a
+# folder for the parasitics read (input.spef) and the figures. The flow's own SDC
+# (FLOW_SDC_FILE) is read after the tree, as in the tree step.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route.odb"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$::env(RESULTS_DIR)/6_1_fill.odb"}]
+set report_dir [expr {[info exists ::env(ECO_REPORT)] ? $::env(ECO_REPORT) : "$::env(REPORTS_DIR)/eco"}]
+file mkdir $report_dir
+load_design $input [file rootname $input].sdc
+source [file join [file dirname [info script]] legalize.tcl]
+
+set block [ord::get_db_block]
+
+proc eco_say {text} {
+  puts "eco: $text"
+}
+
+# Worst setup and hold slack at each corner (in the SDC's unit, ps), slew and capacitance misses.
+# The fanout count is left out: OpenSTA's fanout check crashes on this
+# database (SIGSEGV in sta::CheckFanouts::check).
+proc eco_figures {label} {
+  set lines {}
+  foreach name [sta::get_scenes] {
+    set setup [sta::worst_slack -scene $name -max]
+    set hold [sta::worst_slack -scene $name -min]
+    lappend lines [format "%s %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $name $setup $hold]
+  }
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  lappend lines "$label: $slew slew, $cap capacitance misses"
+  foreach line $lines {
+    eco_say $line
+  }
+  return $lines
+}
+
+set spef_in $report_dir/input.spef
+if { ![file readable $spef_in] } {
+  error "eco: no parasitics of the routed database in $spef_in"
+}
+foreach name [sta::get_scenes] {
+  read_spef -corner $name $spef_in
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+# a load set after the parasitics is timed wrongly until they are read again
+foreach name [sta::get_scenes] {
+  read_spef -corner $name $spef_in
+}
+set before [eco_figures before]
+
+# Record what each net connects and where, to find the nets whose pins the
+# repair changed or moved.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PORT [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  dict set signatures [$net getName] [net_signature $net]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+
+# 2. Output ports that a flop drives directly, as the stitched scan chains
+# leave scan_out, get a buffer beside the port.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] ne "OUTPUT" } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set driver_master [[$driver getInst] getMaster]
+  if { ![$driver_master isSequential] } {
+    continue
+  }
+  set name "eco_port_buf_[string map {[ _ ] _} [$bterm getName]]"
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  set port_net [odb::dbNet_create $block "eco_port_net_[string map {[ _ ] _} [$bterm getName]]"]
+  $bterm connect $port_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $port_net
+  set box [lindex [$bterm getBPins] 0]
+  set pin_box [$box getBBox]
+  $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  incr port_buffers
+}
+eco_say "$port_buffers output ports buffered"
+
+# 3. Repair. The hold buffers are freed as in the tree step.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# The routed wires move once more when routed again: keep a tenth of the
+# slew and capacitance limits in hand.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
+repair_design_helper
+
+# repair_design passes over nets that case analysis holds constant, such as
+# the scan mode's inverter to the memories' chip enables (0.74 ns of slew on
+# slice run J), which sign-off still judges. Each driver of a pin still over
+# its slew limit takes the strongest cell of its own function.
+proc eco_size_slew_drivers {report_dir} {
+  report_check_types -max_slew -violators > $report_dir/repair_slew.rpt
+  set drivers [dict create]
+  set channel [open $report_dir/repair_slew.rpt]
+  while { [gets $channel line] >= 0 } {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  close $channel
+  set sized 0
+  foreach inst_name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    # INVx1_ASAP7_75t_R: function INV, drive x1, flavour R
+    if { ![regexp {^(INV|BUF)x([0-9p]+)(f?)_ASAP7_75t_(\w+)$} $master -> function drive suffix flavour] } {
+      eco_say "slew driver $inst_name ($master) has no stronger cell of its kind, left"
+      continue
+    }
+    set strongest [expr {$function eq "INV" ? "INVx8_ASAP7_75t_$flavour" : "BUFx12f_ASAP7_75t_$flavour"}]
+    if { $master eq $strongest } {
+      continue
+    }
+    replace_cell $inst_name $strongest
+    eco_say "slew driver $inst_name from $master to $strongest"
+    incr sized
+  }
+  return $sized
+}
+set slew_sized [eco_size_slew_drivers $report_dir]
+eco_say "$slew_sized slew drivers sized up"
+repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent 10
+
+# 4. Legalize the new and resized cells alone.
+set locked {}
+set new 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] } {
+    incr new
+  }
+  if { [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+eco_say "[llength $locked] cells locked, $new new"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# 5. Take every signal wire off and route again with the flow's settings.
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net] } {
+    incr rerouted
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+eco_say "$rerouted nets changed by the repair; every signal net routed again"
+source_step_tcl PRE GLOBAL_ROUTE
+global_route -congestion_report_file $report_dir/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+detailed_route -output_drc $report_dir/drc.rpt -verbose 1 \
+  {*}[expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? "-droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)" : ""}]
+set violations [detailed_route_num_drvs]
+eco_say "$violations routing violations after the ECO's detailed route"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set summary [open $report_dir/summary.txt w]
+foreach line $before {
+  puts $summary $line
+}
+puts $summary "port buffers $port_buffers, nets routed again $rerouted, routing violations $violations"
+close $summary
+
+orfs_write_db $output
+eco_say "wrote $output"
+if { $violations > 0 } {
+  error "eco: $violations routing violations remain"
+}
