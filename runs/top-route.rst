@@ -123,3 +123,42 @@ the two 12 um gaps beside the keep-out:
 This is unconfirmed against the router's markers. The slice's corner of the
 same kind (83%) held detailed routing at 12,000 violations until placement
 was thinned there.
+
+Run 11: thinned spine, wider mesh, routed slice views
+=====================================================
+
+Run 11 starts again from the floorplan, with three changes of commit
+ae2287f and the routed slice's views (slice run I, ``build/agu_slice/views``)
+in place of its tree views:
+
+* ``flow/bootes_agu/spine_thin.tcl`` holds global placement to 50% of the
+  sites over the keep-out's width, from its top edge 56 um up, and
+  ``post_global_place.tcl`` removes the blockage again::
+
+    spine thinned to 50% over x 174.0 to 238.0 um, y 56.0 to 112.0 um
+    partial blockage removed
+
+  The densest 20 um bin of the tree database fell from 86% (run 9) to 67%
+  (x 180-200, y 140-160 um), and no bin above the keep-out now exceeds 64%.
+* The M8 and M9 mesh carries 2 um straps every 10 um for each net (was
+  1.6 um every 20 um); the technology allows no wider strap on M8
+  (``PDN-0107 Width (4.0000 um) specified for layer M8 is greater than
+  maximum width (2.0000 um)``, a first try with 4 um).
+* The M8 ground straps that the PLL keep-out cuts are bridged across the
+  ring to its VSS strap, three on each side; the grid generator ends the
+  cut straps up to 8 um short of the ring, and the first try, which looked
+  only 2 um out, found none.
+
+The tree step balanced the trunk with 10 delay buffers (gap +1.3 ps at SS,
++8.9 ps at FF), repaired setup at 25 endpoints and put 653 hold buffers in,
+most of them on the weight bus inputs of the first station (7,711 endpoints
+missed hold before the repair, the worst -108 ps at a scan input of the
+entry queue). After the tree the slow corner's setup WNS is -13.4 ps, at
+``tok_data[10]`` behind two HB4xp67 hold cells, and hold at FF is +3.1 ps.
+Global routing: no overflow, 986,477 um.
+
+Detailed routing on 8 threads did not converge faster than run 10's, so the
+thinned bins were not what held it::
+
+  [INFO DRT-0199]   Number of violations = 37545.
+  [INFO DRT-0199]   Number of violations = 9289.
