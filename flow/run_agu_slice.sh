@@ -46,7 +46,6 @@ if [ "$target" = eco ]; then
   flow run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
     ECO_INPUT=5_route.odb ECO_SPEF="$eco/input.spef" ECO_LABEL=before ECO_REPORT="$eco" "$@"
   flow run RUN_SCRIPT=flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_REPORT="$eco" "$@"
-  flow run RUN_SCRIPT=flow/common/eco_markers.tcl RUN_LOG_NAME_STEM=5_6_eco_markers ECO_REPORT="$eco" "$@"
   flow do-6_report do-gds "$@"
   flow run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_after \
     ECO_INPUT=6_final.odb ECO_SPEF="$eco/output.spef" ECO_LABEL=after ECO_REPORT="$eco" "$@"

@@ -135,3 +135,78 @@ passed every check but three, whose rows now stand in ``signoff/pending``::
 The slew misses and the input setup misses come from leaving repair after
 global routing out, and the hold cells at the inputs from the slice's zero
 minimum input delay. Neither was repaired on the routed database in this run.
+
+Run J: derived port budgets and the routed-database repair
+==========================================================
+
+Run J rebuilds the slice from synthesis with the port budgets derived from
+the top (``doc/budgets.rst``; commit ae2287f), in place of 65% at every
+port with a zero minimum, into ``build/agu_slice_j`` on 4 threads. The
+write inputs' budget falls from 65% to 43% of the period, which gives the
+path from ``wr_data`` to its register the 206 ps that run I missed by
+87.5 ps; the negative minimums (-1% on inputs, down to -4% on the scale
+return outputs) ask for more hold delay instead. The tree step put 4,271
+hold buffers in (run I: 40 at that step). Global routing: no overflow,
+380,246 um.
+
+Detailed routing took 53 minutes and left one marker from its 22nd
+iteration to its 64th::
+
+  violation type: Metal Spacing
+        srcs: net:_04926_ net:VSS
+        bbox = (158.9250, 108.5230) - (158.9400, 108.5570) on Layer M3
+
+The net is the output of the inverter ``_16618_``, whose cell (x 158.706 to
+158.868 um) sits under the VSS strap on M5 (x 158.820 to 158.940 um), where
+the M2 to M5 via stack of the rail leaves the router no room on M3.
+
+The repair stage (``flow/run_agu_slice.sh eco``, commits 3b59447 and
+40f07d9) extracts the routed database in a session of its own and reads it
+against the derived budgets::
+
+  before slow: setup WNS -24.2 ps, hold WNS 19.1 ps
+  before fast: setup WNS 145.2 ps, hold WNS -5.5 ps
+  before: 265 slew, 0 capacitance misses
+
+The setup miss is ``scan_in[0]`` to the first flop of a chain in ``func``,
+behind a hold cell: the scan ports keep 65% with a zero minimum in that
+mode. The worst slew, 0.74 ns, is on the inverter from ``scan_mode`` to the
+memories' chip enables, which ``repair_design`` passes over because case
+analysis holds it constant. The repair buffered the three ``scan_out``
+ports, repaired 46 nets for slew with a 10% margin, sized that inverter from
+INVx1 to INVx8 and inserted 325 hold buffers, then routed the whole slice
+again.
+
+Two ways of routing the repaired slice failed first, on slice run I's
+database:
+
+* extracting in the repair session itself left the detailed router with
+  2,849 nets reported as ``checkConnectivity break`` and a crash (SIGSEGV);
+* taking the wires off the 958 changed nets alone, between
+  ``global_route -start_incremental`` and ``-end_incremental``, left the
+  router at 2,789 violations after six iterations, against 688 for run I's
+  route from nothing.
+
+Routing the whole repaired slice again reached one marker by its 22nd
+iteration, as in the flow, and the iterations past the 40th took 8 minutes
+each, so that run was stopped at its 43rd. The stage now routes 20
+iterations; on run J that left two markers at the same place, both M3
+shorts to VDD beside the VDD strap on M5 (x 159.03 um, y 106.1 and 107.2
+um)::
+
+  eco: 2 routing violations after the ECO's detailed route
+
+A marker step of commit 40f07d9 then moved the cells beside the markers and
+routed their nets again. Moving the two cells on the markers' nets by 1 um
+left one marker for a further 20 iterations; moving all 91 cells within
+1.5 um by 1.5 um left the router at 664 violations after six iterations
+(1,900, 844, 742, 672, 665, 664), worse than before, and the step was taken
+out again. The marker spot recurs in every route of the slice's repaired or
+derived-budget placements (runs J, J with repair) but not in run I, where
+the band under the two M5 straps at x 158.8 to 159.1 um held fewer cells;
+a keep-out for cells under the strap pair there is not tried yet.
+
+Run J with its repair is therefore not the slice that the top uses. The
+top (run 11) was built against run I's views, and the slice's sign-off in
+this record stays on run I's layout, now judged against the derived
+budgets of the committed constraints.

@@ -233,8 +233,8 @@ source_step_tcl PRE GLOBAL_ROUTE
 global_route -congestion_report_file $report_dir/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 # On slice run J one marker stood from the 22nd iteration on, and the
 # router's iterations past the 40th took 8 minutes each, so routing ends
-# after 20 iterations and eco_markers.tcl moves the cells beside what is
-# left.
+# after 20 iterations; the markers left are for sign-off's routing check to
+# report.
 set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 20}]
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1 -droute_end_iter $end_iteration
 set violations [detailed_route_num_drvs]
@@ -252,5 +252,5 @@ puts $summary "port buffers $port_buffers, nets routed again $rerouted, routing 
 close $summary
 
 orfs_write_db $output
-eco_say "wrote $output; eco_markers.tcl takes any routing violation left"
+eco_say "wrote $output"
 
