@@ -201,10 +201,10 @@ routed their nets again. Moving the two cells on the markers' nets by 1 um
 left one marker for a further 20 iterations; moving all 91 cells within
 1.5 um by 1.5 um left the router at 664 violations after six iterations
 (1,900, 844, 742, 672, 665, 664), worse than before, and the step was taken
-out again. The marker spot recurs in every route of the slice's repaired or
-derived-budget placements (runs J, J with repair) but not in run I, where
-the band under the two M5 straps at x 158.8 to 159.1 um held fewer cells;
-a keep-out for cells under the strap pair there is not tried yet.
+out again. The spot, under the two M5 straps at x 158.8 to 159.1 um, held a marker
+in both routes of run J's placements but none in run I's; why run I's
+placement routed there was not examined, and a keep-out for cells under
+the strap pair is not tried yet.
 
 Run J with its repair is therefore not the slice that the top uses. The
 top (run 11) was built against run I's views, and the slice's sign-off in
