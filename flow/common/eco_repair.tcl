@@ -231,11 +231,11 @@ foreach net [$block getNets] {
 eco_say "$rerouted nets changed by the repair; every signal net routed again"
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -congestion_report_file $report_dir/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-# On slice run J one marker stood from the 22nd iteration on, and the
-# router's iterations past the 40th took 8 minutes each, so routing ends
-# after 20 iterations; the markers left are for sign-off's routing check to
-# report.
-set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 20}]
+# Slice run I's route from nothing needed 33 iterations; on slice run J one
+# marker stood from the 22nd iteration on, and the router's iterations past
+# the 40th took 8 minutes each. Routing therefore ends after 36 iterations,
+# and any marker left is for sign-off's routing check to report.
+set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 36}]
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1 -droute_end_iter $end_iteration
 set violations [detailed_route_num_drvs]
 eco_say "$violations routing violations after the ECO's detailed route"
