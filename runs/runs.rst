@@ -127,6 +127,15 @@ last column.
      - 0
      - 62.2% of rows
      - ``slice-route.rst``
+   * - slice J (derived budgets)
+     - detailed route, then repair
+     - -24.2 routed (extracted)
+     - n/a
+     - -5.5 routed (extracted)
+     - 0
+     - 1 after 64 iterations; 2 after the repair's 20
+     - n/a
+     - ``slice-route.rst``
    * - top 5
      - global route (stopped)
      - -91.2 at global route
@@ -171,4 +180,13 @@ last column.
      - 0
      - 148 at iteration 4, still routing
      - 62,076 cells
+     - ``top-route.rst``
+   * - top 11
+     - detailed route
+     - -13.4 after the tree
+     - -13
+     - +3.1 after the tree
+     - 0
+     - 126 at iteration 5, 123 of them in one 20 um bin; still routing
+     - 62,330 cells
      - ``top-route.rst``

@@ -162,3 +162,55 @@ thinned bins were not what held it::
 
   [INFO DRT-0199]   Number of violations = 37545.
   [INFO DRT-0199]   Number of violations = 9289.
+  [INFO DRT-0199]   Number of violations = 8680.
+  [INFO DRT-0199]   Number of violations = 676.
+  [INFO DRT-0199]   Number of violations = 201.
+  [INFO DRT-0199]   Number of violations = 126.
+
+The markers of the fifth iteration (``5_route_drc.rpt-5.rpt``) show why:
+123 of the 126 lie in one 20 um bin, x 200 to 220 um and y 100 to 120 um,
+and 39 of them within one square micron at (209, 106). Their nets are the
+entry queue's row clocks and row write enables and the top tree's net
+``clknet_4_6_0_net917``:
+
+.. list-table:: Markers of top run 11 after five iterations
+   :header-rows: 1
+
+   * - Type
+     - Count
+   * - Metal spacing
+     - 45
+   * - End-of-line keep-out (LEF58)
+     - 36
+   * - Short
+     - 30
+   * - Cut spacing table, end-of-line spacing, cut short, recheck
+     - 15
+
+The tree database holds 201 cells in x 207 to 214 um, y 101 to 109 um: 36
+of the entry queue's row clock gates (ICGx1), 49 BUFx24 tree buffers, the
+root buffer of each gated row's subtree beside its gate, and 21 flops. The
+placer left 36 of the 64 row gates together there, and the tree builder roots each gate's subtree
+(``clkbuf_0_u_gather.u_entry_queue.g_row[N].row_clk``) right beside its
+gate, so 85 large clock cells and their nets meet in a few square microns.
+The gate taps (``flow/bootes_agu/gate_taps.tcl``) only connect the gates to
+higher tree nets and move no cell. The fifth iteration took 23 minutes at one thread's pace
+(CPU 25:42 in 23:04), since one worker holds the whole spot. Keeping the row
+gates apart (placement padding or a spread region for them), or placing
+them beside their rows, is the fix that the next run needs; it was not made
+in this run.
+
+The wider mesh, measured by ``scripts/ir_split.sh`` on run 11's tree
+database with slice run I's routed database (the same check as on top run
+8, power from placement parasitics)::
+
+  ir_split: FAIL bootes_agu VDD 22.10 mV, 3.157% (worst fed by top) against its share of 2.0%
+  ir_split: ok   bootes_agu VDDPLL 6.48 mV, 0.926% (worst fed by top) against its share of 2.0%
+  ir_split: u_pll pins: VDDPLL 6.48 mV down, VSS 12.88 mV up, 2.767% across the PLL (reported)
+  ir_split: FAIL VDD slice 6.57 mV + top 22.10 mV = 28.67 mV, 4.096% against 3.0%
+
+The top grid's VDD drop fell from 4.71% to 3.16%, and the PLL's ground
+rise from 57 mV to 12.9 mV. The worst point is still inside ``u_slice2``,
+where the slices' 237 mW of the 271 mW enter through the M7 straps (0.544
+um every 10.8 um) and their vias onto the slices' M6 pins, which this run
+did not change. The 2% share is not met.
