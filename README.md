@@ -17,14 +17,16 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. This commit records the first full pass:
-`agu_slice` goes from RTL to GDS with no routing violation and through a whole
-sign-off run, which leaves three checks open, and `bootes_agu` reaches
-detailed routing with its own clock trunk balanced to the slices. The RTL is frozen at
-commit 678b9b1; a later RTL change needs a reason from a report, a review or
-a failing test, recorded in `runs/`. Unless a row says otherwise, the figures
-come from the RTL of commit 678b9b1 and the flow of commit 5313755, in the
-runs that each row names (`runs/runs.rst`).
+The design is **not signed off**. `agu_slice` goes from RTL to GDS and
+through whole sign-off runs, which leave three checks open, and
+`bootes_agu` reaches detailed routing (top run 11), where one spot of
+clock gates holds the router; the top has no sign-off run yet. The RTL is
+frozen at commit 678b9b1; a later RTL change needs a reason from a report,
+a review or a failing test, recorded in `runs/`. The figures come from the
+RTL of commit 678b9b1 and the runs that each row names (`runs/runs.rst`);
+the slice rows come from slice run I (flow of commit 5313755) judged against
+the constraints of commit ae2287f, and the top rows from top run 11 (flow of
+commit ae2287f).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -34,74 +36,70 @@ runs that each row names (`runs/runs.rst`).
 | Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 8 tree database |
 | Mutants | 85% of all, 70% in control | 96.7%, 100% | `make mutants` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
-| Slice cell arrival spread after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
-| Top balanced to the slices | gap as small as buffers allow | -10.6 ps at SS, +4.0 ps at FF | top run 9, `runs/clock-tree.rst` |
+| Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
+| Top balanced to the slices | gap as small as buffers allow | +1.3 ps at SS, +8.9 ps at FF | top run 11, `runs/top-route.rst` |
 | SLVT share | at most 35% of cells | 14.43% routed slice; 12.77% top and 13.90% design on the tree databases | `scripts/slvt_share.tcl`, slice run I, top run 8 |
-| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.80% slice, 4.71% top, 5.51% in all | `scripts/ir_split.sh`, same databases, placement parasitics |
+| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.94% slice, 3.16% top, 4.10% in all | `scripts/ir_split.sh`, slice run I routed, top run 11 tree database, placement parasitics |
 | Static IR drop, VDDPLL | 2% | 0.93% | same |
 | Slice global route | no overflow | 0 | slice run I |
 | Slice detailed route | no violation | 0 after 33 iterations | slice run I, `runs/slice-route.rst` |
-| Top global route | no overflow | 0 | top run 10 |
-| Top detailed route | no violation | 148 after five iterations, still routing when recorded | top run 10 |
-| Top setup at SS after the tree | WNS no worse than 0 | -25.5 ps (weight bus inputs) | top run 9, `runs/top-route.rst` |
+| Top global route | no overflow | 0 | top run 11 |
+| Top detailed route | no violation | 103 after seven iterations, 123 of the 126 after five in one 20 um bin of clock gates; still routing when recorded | top run 11, `runs/top-route.rst` |
+| Top setup at SS after the tree | WNS no worse than 0 | -13.4 ps (`tok_data[10]` behind two hold cells) | top run 11 |
 | Scan chains | 16, each under about 1,500 flops | 16 shift through; top chains 2,743 flops | `scripts/scan_shift_sim.sh` on the slice tree and top placed netlists |
-| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, open electrical, slack, clocks | slice run I, `signoff run signoff/agu_slice.toml` |
-| Slice setup, worst of SS, TT, FF | WNS at least 0 | -87.5 ps at SS (41 endpoints, slice inputs behind hold cells) | slice run I, sign-off |
-| Slice hold, worst corner | at least 0 | -12.7 ps at FF (48 endpoints) | slice run I, sign-off |
-| Slice slew | at most 0.32 ns | 409 pins over at SS, worst 0.910 ns | slice run I, sign-off |
-| Slice clock skew, port skew | port registers within 46.9 ps | skew 34.9 ps, port skew 19.0 ps; clock slew 62.2 ps at one pin (limit 60) | slice run I, sign-off |
-| Slice static IR drop, VDD | 1% | 0.44% (3.1 mV) | slice run I, sign-off |
-| Slice DRC, LVS, antennas | no violation | 0 router violations, 0 DRC beyond the stock markers, LVS and antennas pass | slice run I, sign-off |
+| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 passed, open electrical, slack, clocks | slice run I, `signoff run signoff/agu_slice.toml` |
+| Slice setup, worst of SS, TT, FF | WNS at least 0 | -12.0 ps at SS (9 endpoints inside the slice) | same |
+| Slice hold, worst corner | at least 0 | -22.1 ps at FF (190 endpoints, slice inputs), -6.9 ps at TT | same |
+| Slice slew | at most 0.32 ns | 409 pins over at SS, worst 0.910 ns | same |
+| Slice clock skew, port skew | port registers within 46.9 ps | skew 34.9 ps, port skew 19.0 ps; clock slew 62.2 ps at one pin (limit 60) | same |
+| Slice static IR drop, VDD | 1% | 0.44% (3.1 mV) | same |
+| Slice DRC, LVS | no violation | 0 router violations, 0 DRC beyond the stock markers, LVS passes | same |
 | Slice utilization | 53% +- 3 | 53% placed, 62.2% routed | `scripts/check_floorplan_slice.tcl`, slice run I |
 | Slice pin channels | at most 10 um | 7.49 um | same |
-| Top sign-off | SIGNOFF PASS | not run: the top was in detailed routing (run 10) when recorded | |
+| Top sign-off | SIGNOFF PASS | not run: the top was in detailed routing (run 11) when recorded | |
 
 ### Open
 
 The full list, with figures, is `signoff/pending`.
 
-- The slice's whole sign-off run leaves three checks open: slew (409 pins
-  over 0.32 ns at SS), setup (-87.5 ps at SS on 41 slice inputs that carry
-  hold cells) with hold (-12.7 ps at FF), and one clock pin at 62.2 ps of
-  slew against 60. All three follow from leaving out repair after global
-  routing; a repair step on the routed database is the next work.
-- The top was still in detailed routing when this was recorded, so no
-  sign-off run has judged it, and flat timing, the IR split and the scan
-  shift simulation have not run on routed netlists of both levels.
+- The slice's whole sign-off run leaves three checks open. Slew: 409 pins
+  over 0.32 ns at SS, the worst on the inverter from `scan_mode` to the
+  memories' chip enables, and the three `scan_out` ports without a buffer.
+  Slack: hold -22.1 ps at FF on slice inputs, since the derived budgets'
+  minimums are negative, and setup -12.0 ps at SS inside the slice. Clocks:
+  one clock pin at 62.2 ps of slew against 60.
+- The routed-database repair stage (`flow/run_agu_slice.sh eco`) fixes the
+  slew and hold misses that it sees, but routing the repaired slice again
+  left one or two markers in slice run J, at one spot under two M5 straps;
+  it was being run on slice run I when this was recorded.
+- Slice run J, built with the derived budgets from synthesis, routed with
+  one marker left after 64 iterations, so the top keeps slice run I.
+- The top was still in detailed routing when recorded: 36 of the entry
+  queue's 64 row clock gates and 49 tree buffers sit in a few square
+  microns of the spine, and the router's iterations there run at one
+  thread's pace. No sign-off run has judged the top, and flat timing, the
+  port budget derivation, the IR split and the scan shift simulation have
+  not run on routed netlists of both levels.
+- The top grid drops 3.16% of VDD against its 2% share on run 11's tree
+  database (4.71% before the mesh went to 2 um straps every 10 um), worst
+  inside `u_slice2`, where the slices' current enters through the M7 straps.
 - The routed slice fills 62.2% of its rows against the plan's 53%.
-- Top run 10 was built before the trunk's nets were named apart from their
-  buffers (commit 79050d4 gives them a `clknet_` prefix), so its SPEF can
-  read `clock_trunk_*` and `trunk_delay_*` nodes as instance pins. The renamed
-  tree step gave the same balance and 79 hold buffers on run 9's placement.
+- Minimum input delays of zero at the top's ports make hold repair put two
+  HB4xp67 cells on some inputs, which costs 13.4 ps of setup at the top's
+  token inputs (run 11).
+- The slice's port budgets (`doc/budgets.rst`) are estimates from the tree
+  databases of top run 9 and slice run I; they are not yet derived again
+  from a routed top.
+- The top's tree builder runs without its own latency balancing, which
+  crashes on the mux-driven root; the trunk and the clock gate taps balance
+  the tree instead. An upper tree net drives 72 loads at 122 ps of slew at
+  SS (run 11).
+- The top holds about 10,900 flops, so its four scan chains carry 2,743
+  flops each against the target of about 1,500; sixteen chains of about
+  1,500 cannot hold the design's 28,800 flops.
 - In the flat rehearsal (routed slice, top tree with placement parasitics),
   the fabric-to-core register chain misses hold by 492 ps at SS in shift
   mode, behind the core tree's trunk delay buffers.
-- The top grid drops 4.71% against its 2% share of VDD, 33 mV in the middle
-  of `u_slice2`, and VSS rises 57 mV at the PLL, whose ground reaches the mesh
-  only through the two M7 straps of its keep-out ring. The bump array and the
-  M7 to M9 straps must be denser.
-- Minimum input delays of zero at the top's ports and the slice's ports make
-  hold repair put two HB4xp67 cells on some inputs, which costs 25 ps of setup
-  at the top's weight bus inputs. The slice's budgets are still a uniform 65%
-  with a zero minimum; budgets derived from the top are not yet in its
-  configuration.
-- Repair after global routing is left out at both levels, because the flow's
-  incremental global route after it did not end (`runs/slice-route.rst`,
-  `runs/top-route.rst`). Hold and setup are repaired after the tree against
-  placement parasitics only, and a routed-database repair step is not written.
-- The top's tree builder runs without its own latency balancing, which
-  crashes on the mux-driven root; the trunk and the clock gate taps balance
-  the tree instead. The taps load the upper tree nets (74 gates on one net at
-  129 ps slew).
-- The top holds about 10,900 flops, so its four scan chains carry 2,743
-  flops each against the target of about 1,500.
-- Flat timing across both levels (`scripts/flat_timing.sh`) and the port
-  budget derivation (`scripts/port_budgets.sh`, `doc/budgets.rst`) have run
-  only on tree databases with placement parasitics. The derived budgets
-  (estimates from top run 9 and slice run I) are not yet in
-  `signoff/agu_slice.toml`, and the derivation ends in FAIL where the top
-  takes more of the period than the slice's uniform 65%.
-- The top was built against the slice's tree views, not its routed views.
 - Mutant 27 (fabric clock mux select held in functional position) survives:
   the specification gives the fabric domain no effect at the ports in scan
   mode.
@@ -117,6 +115,9 @@ The full list, with figures, is `signoff/pending`.
 - Clock trees of both levels: memories on their slice's register leaves, the
   top's trunk to the four slices at equal length, balanced to the slices'
   insertion delay.
+- The slice's port budgets derived from the top (`doc/budgets.rst`) stand in
+  its constraints of both modes and in `signoff/agu_slice.toml`; sign-off's
+  sdc check passes them.
 - `agu_slice` routed with no violation and streamed to GDS; its whole
   sign-off run passes every check but electrical, slack and clocks (DRC,
   LVS, antennas, drop, equivalence, gate-level simulation, crossings and
@@ -149,7 +150,7 @@ Run everything from the repository root. Results go to `build/`.
 | `make mutants`, `make coverage` | `signoff run --only mutants` and `--only coverage` at the top level |
 | `make slice-gp`, `make slice-place` | `agu_slice` through global placement, and through placement and repair |
 | `make slice-views` | abstract LEF and timing views of the placed slice, one corner a session |
-| `make slice-final`, `make slice-views-final` | `agu_slice` to GDS, and its views from the routed database |
+| `make slice-final`, `make slice-views-final` | `agu_slice` to GDS with the routed-database repair stage, and its views from the routed database |
 | `make top-synth`, `make top-place`, `make top-final` | `bootes_agu` synthesis, placement and the run to GDS |
 | `make signoff` | both levels to GDS from a clean checkout, `signoff run` at both levels and `make checks` (hours, outside CI) |
 | `make checks` | the project's own checks on the routed databases, logged in `build/checks/` |
