@@ -174,4 +174,4 @@ It runs the function checks of both levels, the mutants and coverage, takes
 unconstrained endpoint, no constraint that matches nothing, legal macros,
 every supply pin connected), holds it to the floorplan and scan targets,
 synthesizes the top and runs `signoff run --early` on both levels. It took
-11 minutes on this machine.
+8 to 11 minutes on this machine.
