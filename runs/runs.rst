@@ -187,6 +187,15 @@ last column.
      - -13
      - +3.1 after the tree
      - 0
-     - 126 at iteration 5, 123 of them in one 20 um bin; still routing
+     - 126 at iteration 5, 123 of them in one 20 um bin; 70 at iteration 7, still routing
      - 62,330 cells
+     - ``top-route.rst``
+   * - top 12 (ICG padding)
+     - placement (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - n/a
      - ``top-route.rst``

@@ -166,6 +166,8 @@ thinned bins were not what held it::
   [INFO DRT-0199]   Number of violations = 676.
   [INFO DRT-0199]   Number of violations = 201.
   [INFO DRT-0199]   Number of violations = 126.
+  [INFO DRT-0199]   Number of violations = 103.
+  [INFO DRT-0199]   Number of violations = 70.
 
 The markers of the fifth iteration (``5_route_drc.rpt-5.rpt``) show why:
 123 of the 126 lie in one 20 um bin, x 200 to 220 um and y 100 to 120 um,
@@ -214,3 +216,12 @@ rise from 57 mV to 12.9 mV. The worst point is still inside ``u_slice2``,
 where the slices' 237 mW of the 271 mW enter through the M7 straps (0.544
 um every 10.8 um) and their vias onto the slices' M6 pins, which this run
 did not change. The 2% share is not met.
+
+Run 12 (stopped after placement) tried 20 sites of placement padding on
+either side of each ICGx1 in global placement. The row gates moved but did
+not spread: counted by the most row gates in any 8 um window around one of
+them, run 11's tree database held 38 of the 64 (at x 206.3, y 105.8 um) and
+run 12's placement 43 (at x 183.9, y 86.1 um), all 64 within 14.5 by 5.7
+um. Horizontal padding cannot part cells that the placer stacks in
+neighbouring rows; the change was not kept, and the spread of the row gates
+remains open.

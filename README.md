@@ -44,7 +44,7 @@ commit ae2287f).
 | Slice global route | no overflow | 0 | slice run I |
 | Slice detailed route | no violation | 0 after 33 iterations | slice run I, `runs/slice-route.rst` |
 | Top global route | no overflow | 0 | top run 11 |
-| Top detailed route | no violation | 103 after seven iterations, 123 of the 126 after five in one 20 um bin of clock gates; still routing when recorded | top run 11, `runs/top-route.rst` |
+| Top detailed route | no violation | 70 after eight iterations, 123 of the 126 after five in one 20 um bin of clock gates; still routing when recorded | top run 11, `runs/top-route.rst` |
 | Top setup at SS after the tree | WNS no worse than 0 | -13.4 ps (`tok_data[10]` behind two hold cells) | top run 11 |
 | Scan chains | 16, each under about 1,500 flops | 16 shift through; top chains 2,743 flops | `scripts/scan_shift_sim.sh` on the slice tree and top placed netlists |
 | Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 passed, open electrical, slack, clocks | slice run I, `signoff run signoff/agu_slice.toml` |
@@ -77,7 +77,8 @@ The full list, with figures, is `signoff/pending`.
 - The top was still in detailed routing when recorded: 36 of the entry
   queue's 64 row clock gates and 49 tree buffers sit in a few square
   microns of the spine, and the router's iterations there run at one
-  thread's pace. No sign-off run has judged the top, and flat timing, the
+  thread's pace. Placement padding on the gates (top run 12) moved the
+  cluster but did not spread it. No sign-off run has judged the top, and flat timing, the
   port budget derivation, the IR split and the scan shift simulation have
   not run on routed netlists of both levels.
 - The top grid drops 3.16% of VDD against its 2% share on run 11's tree
