@@ -218,10 +218,82 @@ um every 10.8 um) and their vias onto the slices' M6 pins, which this run
 did not change. The 2% share is not met.
 
 Run 12 (stopped after placement) tried 20 sites of placement padding on
-either side of each ICGx1 in global placement. The row gates moved but did
-not spread: counted by the most row gates in any 8 um window around one of
-them, run 11's tree database held 38 of the 64 (at x 206.3, y 105.8 um) and
-run 12's placement 43 (at x 183.9, y 86.1 um), all 64 within 14.5 by 5.7
-um. Horizontal padding cannot part cells that the placer stacks in
-neighbouring rows; the change was not kept, and the spread of the row gates
-remains open.
+either side of each ICGx1 in global placement. Counted by the most row gates
+in any 8 um window around one of them (a one-off count on the databases),
+run 12's placement held 43 of the 64 at x 183.9, y 86.1 um, all 64 within
+14.5 by 5.7 um, the same figure as run 11's own placement: the padding
+changed nothing there. Run 11's tree database held 38 in such a window at
+x 206.3, y 105.8 um, 22 um away, so the cluster that detailed routing met
+was made by the tree step, not by the placer (run 13 below). The padding
+was not kept.
+
+Run 13: clock cells spread after the tree
+=========================================
+
+A probe that loads run 11's placement and runs only the tree builder
+(``clock_tree_synthesis`` with the flow's arguments) shows where the
+cluster comes from: the row gates lie in x 178.6 to 193.1, y 84.5 to 90.2
+um before the command and in x 201.9 to 213.1, y 103.0 to 107.5 um after
+it. The tree builder moves each clock gate to the centre of its sinks, and
+each row's 27 sinks spread over the whole queue (x 174 to 241, y 84 to 126
+um), because the placer lays each bit column across all 64 rows next to its
+read multiplexers. Every row net thus gets the same sink region, and with
+it the same H-tree: a root BUFx24 at the centre and two leaf BUFx24 at the
+centres of its halves, 192 buffers on three points. Counted in 10 um bins,
+the probe found 116 clock cells (gates and tree buffers) in the fullest bin.
+
+``flow/bootes_agu/clock_spread.tcl``, the first step after the tree, counts
+clock cells in 10 um bins and moves the excess of any bin over 24 to the
+nearest bins with room, measured from the centre of the moved cell's loads;
+a gate moves together with the single root buffer it drives. Target bins
+lie wholly in the core and 2 um clear of blocks and full blockages. The cells
+are set on a grid in the target bin and legalized. In run 13::
+
+  clock_spread: 976 clock cells in 864 units, fullest 10 um bin 98 at (200, 100) um
+  clock_spread: moved 120 units, 165 cells; fullest bin now 24 at (180, 150) um, limit 24
+
+Placement is run 11's (same inputs). After the tree, the trunk again took 10
+delay buffers; registers 471.9 to 600.3 ps at SS, mean 540.9 ps (run 11:
+599.0 and 539.8); setup WNS +5.5 ps at SS and hold +9.6 ps at FF by the flow's
+own estimate with placement parasitics (run 11: -13.4 and +3.1). Hold repair
+found 7,591 endpoints and its last line reads ``Inserted 7279 hold buffers``
+(run 11: 7,711 endpoints and ``Inserted 653 hold buffers``, both at +0.8% of
+area); run 13's tree database holds 7,949 HB cells. Run 11's tree database
+was overwritten by this run, so the two counts were not compared cell by
+cell, and the difference is not explained. Global routing: no overflow,
+959,914 um (run 11: 986,477 um).
+
+The IR drop of the top's grid, measured by ``scripts/ir_split.sh`` on run
+13's tree database with slice run I's routed database (placement parasitics,
+as for run 11), and on two copies of that tree database to which the probe
+``runs/probes/m7_over_slices.tcl`` adds an M7 strap of each net beside every
+top M7 strap over the slices (120 straps, with VIA67 onto the slices' M6
+pins and VIA78 under the M8 mesh):
+
+.. list-table:: IR drop with more M7 over the slices (run 13 tree database)
+   :header-rows: 1
+
+   * - Grid over the slices
+     - Top VDD
+     - VDD in all
+     - Verdict
+   * - as built: 0.544 um straps every 10.8 um
+     - 22.10 mV, 3.157%
+     - 4.096%
+     - FAIL
+   * - one more 0.544 um strap per net in each pitch
+     - 17.50 mV, 2.500%
+     - 3.404%
+     - FAIL
+   * - one more 1.5 um strap per net in each pitch
+     - 13.80 mV, 1.971%
+     - 2.873%
+     - PASS
+
+VDDPLL stays at 0.93%. The drop at the slices thus sits mostly between the
+top's M7 and the slices' M6 pins (0.288 um wide, every 5.4 um), where the
+current runs along the pins to the next via stack; the M8 and M9 mesh above
+is not the limit. The 1.5 um variant leaves 0.03% of the top's share, takes
+M7 tracks over the slices (where the top's M7 usage is low; not measured per
+region) and was not drawn by the grid generator nor checked for DRC: it is
+the change for the next top floorplan, not made in run 13.
