@@ -294,6 +294,6 @@ VDDPLL stays at 0.93%. The drop at the slices thus sits mostly between the
 top's M7 and the slices' M6 pins (0.288 um wide, every 5.4 um), where the
 current runs along the pins to the next via stack; the M8 and M9 mesh above
 is not the limit. The 1.5 um variant leaves 0.03% of the top's share, takes
-M7 tracks over the slices (where the top's M7 usage is low; not measured per
-region) and was not drawn by the grid generator nor checked for DRC: it is
+M7 tracks over the slices (the top's M7 use there was not measured) and
+was not drawn by the grid generator nor checked for DRC: it is
 the change for the next top floorplan, not made in run 13.
