@@ -210,3 +210,34 @@ Run J with its repair is therefore not the slice that the top uses. The
 top (run 11) was built against run I's views, and the slice's sign-off in
 this record stays on run I's layout, now judged against the derived
 budgets of the committed constraints.
+
+Repair stage on run I
+=====================
+
+``flow/run_agu_slice.sh eco ECO_ROUTE_END_ITERATION=64`` on run I's routed
+database (flow of commit 6ef2cd5; 64 routing iterations instead of the
+stage's 36). Before the repair, by the stage's own extraction::
+
+  eco: before slow: setup WNS -12.0 ps, hold WNS 13.0 ps
+  eco: before fast: setup WNS 170.8 ps, hold WNS -22.3 ps
+  eco: before: 409 slew, 0 capacitance misses
+
+The repair sized the ``scan_mode`` inverter to the memory chip enables
+(``_24369_``, INVx1 to INVx8), added 498 cells and changed 1,023 nets, and
+the stage then routed every signal net again. The router's violations by
+iteration::
+
+  13133 4009 3480 1228 1069 980 912 865 798 797 562 426 412 412 412 335 301
+  2023 685 460 282 158 152 144
+
+From the ninth iteration on, each took 3 to 16 minutes at one thread's pace
+(CPU time equal to elapsed time on 4 threads), so the markers stood in one
+or a few workers' windows; the stage writes no marker report before it
+ends, so where they stood is not known. Run I's own route from global
+routing reached 0 in 33 iterations and 48 minutes. The run was stopped at
+the 24th iteration (144 violations, 2 h 10 min after the start), once the
+top had routed, so that the top's GDS, views and sign-off all rest on run
+I's layout. Run I's results were left untouched (the stage writes them only
+at its end). The slice's sign-off stays as recorded in ``runs/signoff.csv``.
+Writing the marker report at each iteration (``-drc_report_iter_step``) is
+the first change for the stage's next run.
