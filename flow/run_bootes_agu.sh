@@ -37,6 +37,10 @@ if [ "$target" != "" ]; then
   trap 'stamps_save "$build"' EXIT
 fi
 
+# The flow's final report runs its own IR analysis, which stops on M8 and M9
+# having no resistance in the platform (PSM-0021). The drop is measured by
+# scripts/ir_split.sh, which gives them values, and by the sign-off's ir
+# check, so the report's analysis is left out.
 echo "bootes_agu: make ${target:-$1} into $build"
 make -f "$FLOW_HOME/Makefile" \
   DESIGN_CONFIG=flow/bootes_agu/config.mk \
@@ -46,4 +50,5 @@ make -f "$FLOW_HOME/Makefile" \
   REPORTS_DIR="$build/reports" \
   OBJECTS_DIR="$build/objects" \
   NUM_CORES=8 \
+  PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
   "$@" $target
