@@ -297,3 +297,31 @@ is not the limit. The 1.5 um variant leaves 0.03% of the top's share, takes
 M7 tracks over the slices (the top's M7 use there was not measured) and
 was not drawn by the grid generator nor checked for DRC: it is
 the change for the next top floorplan, not made in run 13.
+
+Detailed routing of run 13 on 8 threads reached no violation in eight
+iterations and 1 h 54 min (run 11: 70 after eight, with the row gates
+together)::
+
+  [INFO DRT-0199]   Number of violations = 35644.
+  [INFO DRT-0199]   Number of violations = 9015.
+  [INFO DRT-0199]   Number of violations = 8009.
+  [INFO DRT-0199]   Number of violations = 358.
+  [INFO DRT-0199]   Number of violations = 17.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Wire length 840,074 um, 713,636 vias. The iterations ran at 6 to 8 threads'
+pace until the last few markers (CPU time 3 h 46 min in 31 min elapsed for
+the third). The final report then stopped on the flow's own IR analysis::
+
+  [WARNING PSM-0020] M8 has zero resistance.
+  [WARNING PSM-0020] M9 has zero resistance.
+  [ERROR PSM-0021] Resistance map constains invalid values.
+
+The platform's parasitics set no resistance for M8 and M9, where the top's
+mesh lies. ``scripts/ir_split.sh`` gives them values and the sign-off's ir
+check measures the drop on its own, so the run script now leaves the
+report's analysis out (``PWR_NETS_VOLTAGES`` and ``GND_NETS_VOLTAGES``
+empty); the final report, fill and GDS merge then ran from the routed
+database. The routed layout is ``runs/pictures/bootes_agu_route.png``.
