@@ -3,66 +3,7 @@
 source [file join [file dirname [info script]] legalize.tcl]
 set block [ord::get_db_block]
 
-# Tell whether a clock net reaches the clock's root (a port or the clock
-# mux) through buffers alone. A gated branch also has tree buffers, so the
-# whole way up is followed.
-proc ungated_clock_net {net} {
-  while { 1 } {
-    if { [llength [$net getBTerms]] } {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      return 0
-    }
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if { [string match "ICG*" $master_name] } {
-      return 0
-    }
-    if { ![string match "BUF*" $master_name] } {
-      return 1
-    }
-    set net [[$inst findITerm A] getNet]
-    if { $net eq "NULL" } {
-      return 0
-    }
-  }
-}
-
-# Find the ungated register clock net nearest a point, because a gated
-# branch would gate the memory too. A leaf that already drives a memory is
-# passed over, since a second one slowed its registers by 70 ps.
-proc nearest_register_clock_net {x y taken} {
-  set best ""
-  set best_distance 0
-  set judged [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if { ![string match "*DFF*" $master_name] && ![string match "SDF*" $master_name] } {
-      continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    if { $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } {
-      continue
-    }
-    set net [$clock_pin getNet]
-    set name [$net getName]
-    if { ![dict exists $judged $name] } {
-      dict set judged $name [ungated_clock_net $net]
-    }
-    if { ![dict get $judged $name] || $name in $taken } {
-      continue
-    }
-    lassign [$inst getLocation] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if { $best eq "" || $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
+source [file join [file dirname [info script]] clock_leaf.tcl]
 
 # hang the detached clock pins on the register tree
 if { [info exists ::detached_clock_pins] } {
@@ -80,7 +21,7 @@ if { [info exists ::detached_clock_pins] } {
       set px [$box xMin]
       set py [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    set net [nearest_register_clock_net $px $py $taken]
+    set net [nearest_register_clock_net $px $py $taken [clock_root_net [$block findNet $root_net]]]
     if { $net eq "" } {
       error "post_cts: no register clock net for $name/$pin"
     }
