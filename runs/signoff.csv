@@ -14,3 +14,18 @@ agu_slice,setup_slack_ns,-0.011974
 agu_slice,synth_cells,15834
 agu_slice,timed_endpoints,21044
 agu_slice,wire_length_um,331825
+bootes_agu,bench_cycles,5463
+bootes_agu,bench_peak_blocks_per_cycle,4
+bootes_agu,bench_sustained_blocks_per_cycle,3.632
+bootes_agu,cell_area_um2,9291.06
+bootes_agu,core_area_um2,126214
+bootes_agu,die_area_um2,127149
+bootes_agu,excepted_endpoints,5653
+bootes_agu,exceptions,31
+bootes_agu,hold_slack_ns,-0.482037
+bootes_agu,max_delays_ns,12.1875
+bootes_agu,period_ns,7.5
+bootes_agu,setup_slack_ns,-0.112782
+bootes_agu,synth_cells,44388
+bootes_agu,timed_endpoints,50393
+bootes_agu,wire_length_um,840075
