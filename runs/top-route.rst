@@ -325,3 +325,81 @@ check measures the drop on its own, so the run script now leaves the
 report's analysis out (``PWR_NETS_VOLTAGES`` and ``GND_NETS_VOLTAGES``
 empty); the final report, fill and GDS merge then ran from the routed
 database. The routed layout is ``runs/pictures/bootes_agu_route.png``.
+
+Sign-off of run 13
+==================
+
+``signoff run signoff/bootes_agu.toml -j 8 --record`` on run 13's final
+database, GDS and netlist (flow of commit 95a3956 with the final-report
+change of the next commit; slice run I's views and GDS), 33 minutes::
+
+  SIGNOFF FAIL bootes_agu (not signed off): 7 passed; failed: placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, sdc, constrained, exceptions, record; open: gatesim, equiv, rtl, structure, crossings, power, ir, slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults
+
+Every failed check failed only with ``nothing fails under the pending row
+...: remove the row``: the routed top passes placement, macros, grid,
+routing, antennas (the kit has no antenna rules), DRC, LVS, corners,
+parasitics and the constraint checks, and those rows left
+``signoff/pending``. The open checks, with the tool's lines:
+
+* equiv: ``1 of 1597 outputs differ from the synthesised netlist:
+  core_clk_out``; rtl the same against the RTL, and 4 of 10,952 registers'
+  next states undecided.
+* gatesim: all nine bench runs pass on the synthesised netlist and fail on
+  the final one from 3.75 ns, ``ERROR wt_out ..., expected ...``; power and
+  ir have no activity for the same reason (the workload run fails).
+  The bench samples every output on ``core_clk_out``, and in the final
+  netlist the port's buffer reads ``clknet_3_2_0_fab_clk_int``, a leaf of
+  fab_clk. The tree step (``flow/common/post_cts.tcl``) hangs the buffer on
+  the nearest ungated register leaf and did not ask which clock the leaf
+  belongs to; the slice, with one clock, never showed it. Commit 17cacb1
+  keeps each such pin on a leaf of its own placed clock root
+  (``flow/common/clock_leaf.tcl``).
+* slack: setup -112.8 ps at SS func (79 endpoints,
+  ``u_write_path.claim_valid`` to ``wr_data``) and ``wt_out[260]`` -16.1
+  ps; hold -40.2 ps at FF func (551 endpoints, entry queue scan inputs),
+  -25.8 ps at SS (``tok_data`` inputs); shift hold -482.0 ps at SS (99
+  endpoints, ``u_ahb_slave.ahb_hrdata[6]`` to ``u_wt_station0.q[431]/SI``).
+* clocks: port skew 80.6 ps at SS against 46.9 ps (351 of 5,729 port
+  registers, ``u_wt_station0.q[19]`` 80 ps before the mean); clock slew 87.9
+  ps at TT at entry queue row registers (62 of 11,001 pins over 60 ps).
+* electrical: 298 pins over 0.32 ns at SS (worst 0.654 ns), ``scan_in[12]``
+  and ``scan_in[13]`` without a buffer.
+* structure: ``tile_mask[0]`` constant and 22 unread inputs, not yet listed
+  under ``[[allow]]`` with reasons; crossings: 311 crossings of the final
+  netlist with no ``[[crossing]]`` entry.
+* levels: slice run I's whole run is OPEN.
+
+The project's checks on the two routed levels (``make -k checks``, slice run
+I and top run 13): four-state simulation, gather latency, scan shift (16 of
+16 chains shift their length), SLVT share (14.43% slice, 12.63% top, 13.71%
+design), weight bus (3 edges on 517 of 517 bits) and the top floorplan check
+pass; flat timing (setup -112.8 ps at SS func, hold -482.0 ps at SS shift),
+port budgets (4 groups over the slice's budget), IR split (VDD 1.03% slice,
+3.20% top, 4.23% in all), clock skew (boundary registers within 97.3 ps of
+their mean at SS, window 46.9 ps) and the slice floorplan check (62.2%
+utilization) fail.
+
+A repair of the routed database alone was tried first: moving the port
+buffer's input to the nearest core_clk leaf (``clknet_leaf_158_net917``),
+taking the wires off that leaf and the fab_clk leaf, and routing them again
+between ``global_route -start_incremental`` and ``-end_incremental``. The
+detailed router stopped in its first iteration, with its pin access
+computed again and with the stored one (``-no_pin_access``) alike::
+
+  [ERROR DRT-1231] Pin u_gather.u_entry_queue.g_row\[11\].word\[11\]$_DFF_P_/SE does not have access point
+
+The flop is not on either net; why the router wanted its access point was
+not examined, and the stage was not kept.
+
+Run 14: run 13 with the clock leaf fix
+======================================
+
+Run 14 starts from run 13's placement (same inputs) with commit 17cacb1. The
+tree step now reports::
+
+  post_cts: output918/A on clknet_leaf_158_net917, driven by clkbuf_leaf_158_net917
+
+Everything else of the tree step matches run 13: 10 trunk delay buffers,
+registers 471.9 to 600.3 ps at SS (mean 540.9 ps), the same hold repair,
+setup WNS +5.5 ps at SS and hold +9.6 ps at FF by the flow's estimate;
+global routing without overflow, 960,452 um.
