@@ -330,8 +330,8 @@ Sign-off of run 13
 ==================
 
 ``signoff run signoff/bootes_agu.toml -j 8 --record`` on run 13's final
-database, GDS and netlist (flow of commit 95a3956 with the final-report
-change of the next commit; slice run I's views and GDS), 33 minutes::
+database, GDS and netlist (flow of commit e36aabc, final report and GDS
+after commit f2b9928; slice run I's views and GDS), 33 minutes::
 
   SIGNOFF FAIL bootes_agu (not signed off): 7 passed; failed: placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, sdc, constrained, exceptions, record; open: gatesim, equiv, rtl, structure, crossings, power, ir, slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults
 
