@@ -199,3 +199,30 @@ last column.
      - not run
      - n/a
      - ``top-route.rst``
+   * - top 13 (clock cells spread)
+     - final, whole sign-off run
+     - -112.8 (sign-off, SS func)
+     - -1,854
+     - -40.2 (FF func); -482.0 in shift at SS
+     - 0
+     - 0 after 8 iterations; sign-off DRC and LVS pass
+     - 9,291 of cells
+     - ``top-route.rst``
+   * - slice I repair stage
+     - detailed routing (stopped)
+     - -12.0 before
+     - n/a
+     - -22.3 before
+     - 0
+     - 144 at iteration 24, stopped
+     - n/a
+     - ``slice-route.rst``
+   * - top 14 (clock leaf fix)
+     - detailed routing
+     - +5.5 after the tree
+     - 0
+     - +9.6 after the tree
+     - 0
+     - running when recorded
+     - 62,204 cells
+     - ``top-route.rst``
