@@ -11,42 +11,49 @@ holds the spine logic, the weight-bus stations and the PLL `core_pll`.
 
 ![Routed agu_slice](runs/pictures/agu_slice_route.png)
 
+![Routed bootes_agu, slices as their abstracts](runs/pictures/bootes_agu_route.png)
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
 covering runs are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. `agu_slice` goes from RTL to GDS and
-through whole sign-off runs, which leave three checks open, and
-`bootes_agu` reaches detailed routing (top run 11), where one spot of
-clock gates holds the router; the top has no sign-off run yet. The RTL is
-frozen at commit 678b9b1; a later RTL change needs a reason from a report,
-a review or a failing test, recorded in `runs/`. The figures come from the
-RTL of commit 678b9b1 and the runs that each row names (`runs/runs.rst`);
-the slice rows come from slice run I (flow of commit 5313755) judged against
-the constraints of commit ae2287f, and the top rows from top run 11 (flow of
-commit ae2287f).
+The design is **not signed off**. Both levels go from RTL to routed GDS and
+through whole sign-off runs. `agu_slice` (slice run I) leaves three checks
+open. `bootes_agu` (top run 13) routes with no violation and passes DRC, LVS
+and the placement, grid, routing and constraint checks, but its clock output
+`core_clk_out` was hung on a leaf of `fab_clk` by the tree step, so the
+gate-level bench, equivalence, power and IR checks fail on its netlist; the
+flow is fixed (commit 17cacb1) and top run 14 was in detailed routing with
+the fix when this was recorded. The RTL is frozen at commit 678b9b1; a later
+RTL change needs a reason from a report, a review or a failing test,
+recorded in `runs/`. The figures come from the RTL of commit 678b9b1 and
+the runs that each row names (`runs/runs.rst`): slice run I (flow of commit
+5313755) judged against the constraints of commit ae2287f, and top run 13
+(flow of commit e36aabc, final report and GDS after commit f2b9928),
+judged by the sign-off configuration of commit f2b9928.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.632 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
 | Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL |
-| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 8 tree database |
+| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 13 |
 | Mutants | 85% of all, 70% in control | 96.7%, 100% | `make mutants` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
-| Top balanced to the slices | gap as small as buffers allow | +1.3 ps at SS, +8.9 ps at FF | top run 11, `runs/top-route.rst` |
-| SLVT share | at most 35% of cells | 14.43% routed slice; 12.77% top and 13.90% design on the tree databases | `scripts/slvt_share.tcl`, slice run I, top run 8 |
-| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.94% slice, 3.16% top, 4.10% in all | `scripts/ir_split.sh`, slice run I routed, top run 11 tree database, placement parasitics |
+| Top balanced to the slices | gap as small as buffers allow | +1.3 ps at SS, +8.9 ps at FF after 10 trunk delay buffers | top run 13, `runs/top-route.rst` |
+| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 97.3 ps at SS, 84.1 ps at FF | `scripts/clock_skew.tcl`, slice run I, top run 13 |
+| SLVT share | at most 35% of cells | 14.43% slice, 12.63% top, 13.71% design | `scripts/slvt_share.tcl`, slice run I, top run 13 |
+| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 1.03% slice, 3.20% top, 4.23% in all | `scripts/ir_split.sh`, slice run I, top run 13 |
 | Static IR drop, VDDPLL | 2% | 0.93% | same |
+| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -112.8 ps at SS func; hold -40.2 ps at FF func, -482.0 ps at SS shift | `scripts/flat_timing.sh`, slice run I, top run 13 |
 | Slice global route | no overflow | 0 | slice run I |
 | Slice detailed route | no violation | 0 after 33 iterations | slice run I, `runs/slice-route.rst` |
-| Top global route | no overflow | 0 | top run 11 |
-| Top detailed route | no violation | 70 after eight iterations, 123 of the 126 after five in one 20 um bin of clock gates; still routing when recorded | top run 11, `runs/top-route.rst` |
-| Top setup at SS after the tree | WNS no worse than 0 | -13.4 ps (`tok_data[10]` behind two hold cells) | top run 11 |
-| Scan chains | 16, each under about 1,500 flops | 16 shift through; top chains 2,743 flops | `scripts/scan_shift_sim.sh` on the slice tree and top placed netlists |
+| Top global route | no overflow | 0 (959,914 um) | top run 13 |
+| Top detailed route | no violation | 0 after 8 iterations (840,074 um) | top run 13, `runs/top-route.rst` |
+| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,743 | `scripts/scan_shift_sim.sh`, slice run I, top run 13 |
 | Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 passed, open electrical, slack, clocks | slice run I, `signoff run signoff/agu_slice.toml` |
 | Slice setup, worst of SS, TT, FF | WNS at least 0 | -12.0 ps at SS (9 endpoints inside the slice) | same |
 | Slice hold, worst corner | at least 0 | -22.1 ps at FF (190 endpoints, slice inputs), -6.9 ps at TT | same |
@@ -56,51 +63,62 @@ commit ae2287f).
 | Slice DRC, LVS | no violation | 0 router violations, 0 DRC beyond the stock markers, LVS passes | same |
 | Slice utilization | 53% +- 3 | 53% placed, 62.2% routed | `scripts/check_floorplan_slice.tcl`, slice run I |
 | Slice pin channels | at most 10 um | 7.49 um | same |
-| Top sign-off | SIGNOFF PASS | not run: the top was in detailed routing (run 11) when recorded | |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL only on 13 pending rows that now pass; open gatesim, equiv, rtl, power, ir, structure, crossings, slack, clocks, electrical, levels | top run 13, `signoff run signoff/bootes_agu.toml` |
+| Top DRC, LVS | no violation | 0 DRC beyond the stock markers, LVS passes | same |
+| Top setup, worst corner | WNS at least 0 | -112.8 ps at SS func (79 endpoints) | same |
+| Top hold, worst corner | at least 0 | -40.2 ps at FF func; -482.0 ps at SS in shift | same |
+| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | 80.6 ps at SS; 87.9 ps at TT at 62 pins | same |
+| Top slew | at most 0.32 ns | 298 pins over at SS, worst 0.654 ns | same |
+| Gate-level bench on the top's final netlist | every run passes | 0 of 9 (core_clk_out on fab_clk); 9 of 9 on the synthesised netlist | same |
 
 ### Open
 
 The full list, with figures, is `signoff/pending`.
 
+- Top run 13's tree step hung `core_clk_out`'s port buffer on a `fab_clk`
+  leaf, which the sign-off's equivalence check and every gate-level bench
+  run found; power and IR have no activity for it. The tree step now keeps
+  each such pin on a leaf of its own clock (commit 17cacb1), and top run 14
+  with that fix was in detailed routing when this was recorded. Mending run
+  13's routed database alone was refused by the router (DRT-1231).
 - The slice's whole sign-off run leaves three checks open. Slew: 409 pins
   over 0.32 ns at SS, the worst on the inverter from `scan_mode` to the
   memories' chip enables, and the three `scan_out` ports without a buffer.
   Slack: hold -22.1 ps at FF on slice inputs, since the derived budgets'
   minimums are negative, and setup -12.0 ps at SS inside the slice. Clocks:
   one clock pin at 62.2 ps of slew against 60.
-- The routed-database repair stage (`flow/run_agu_slice.sh eco`) fixes the
-  slew and hold misses that it sees, but routing the repaired slice again
-  left one or two markers in slice run J, at one spot under two M5 straps;
-  it was being run on slice run I when this was recorded.
-- Slice run J, built with the derived budgets from synthesis, routed with
-  one marker left after 64 iterations, so the top keeps slice run I.
-- The top was still in detailed routing when recorded: 36 of the entry
-  queue's 64 row clock gates and 49 tree buffers sit in a few square
-  microns of the spine, and the router's iterations there run at one
-  thread's pace. Placement padding on the gates (top run 12) moved the
-  cluster but did not spread it. No sign-off run has judged the top, and flat timing, the
-  port budget derivation, the IR split and the scan shift simulation have
-  not run on routed netlists of both levels.
-- The top grid drops 3.16% of VDD against its 2% share on run 11's tree
-  database (4.71% before the mesh went to 2 um straps every 10 um), worst
-  inside `u_slice2`, where the slices' current enters through the M7 straps.
+- The routed-database repair stage (`flow/run_agu_slice.sh eco`), run on
+  slice run I, still had 144 routing violations after 24 iterations at one
+  thread's pace and was stopped; the slice stays on run I. Slice run J
+  (derived budgets from synthesis) routed with one marker left.
+- The top misses setup by 112.8 ps at SS (`u_write_path.claim_valid` to the
+  write data), hold by 40.2 ps at FF on entry queue scan inputs and by 482
+  ps at SS in shift mode (AHB read data to the weight station's scan
+  inputs); its port registers spread 80.6 ps around their mean against 46.9,
+  62 clock pins exceed 60 ps of slew and 298 pins 0.32 ns.
+- The top grid drops 3.20% of VDD against its 2% share (4.23% in all); the
+  slice's own share measures 1.03% against 1%. A probe that adds a 1.5 um M7
+  strap per net and pitch over the slices brings the top to 1.97% and the
+  sum to 2.87% (`runs/top-route.rst`); the floorplan does not yet draw it.
+- The top's sign-off also lists a constant output (`tile_mask[0]`) and 22
+  unread inputs without `[[allow]]` reasons, and 311 crossings of the final
+  netlist with no `[[crossing]]` entry.
+- Port budgets derived again from both routed levels exceed the slice's
+  budget in four groups (the reset input takes 86% at the top against 65%);
+  the committed budgets (`doc/budgets.rst`) are still the estimates from the
+  tree databases.
+- Clock skew across both levels: slice-boundary registers lie up to 97.3 ps
+  from their mean at SS against the 46.9 ps window.
 - The routed slice fills 62.2% of its rows against the plan's 53%.
-- Minimum input delays of zero at the top's ports make hold repair put two
-  HB4xp67 cells on some inputs, which costs 13.4 ps of setup at the top's
-  token inputs (run 11).
-- The slice's port budgets (`doc/budgets.rst`) are estimates from the tree
-  databases of top run 9 and slice run I; they are not yet derived again
-  from a routed top.
+- Minimum input delays of zero at the top's ports make hold repair put
+  HB4xp67 cells on inputs, and `tok_data` inputs still miss hold by 25.8 ps
+  at SS.
 - The top's tree builder runs without its own latency balancing, which
   crashes on the mux-driven root; the trunk and the clock gate taps balance
-  the tree instead. An upper tree net drives 72 loads at 122 ps of slew at
-  SS (run 11).
+  the tree instead.
 - The top holds about 10,900 flops, so its four scan chains carry 2,743
   flops each against the target of about 1,500; sixteen chains of about
   1,500 cannot hold the design's 28,800 flops.
-- In the flat rehearsal (routed slice, top tree with placement parasitics),
-  the fabric-to-core register chain misses hold by 492 ps at SS in shift
-  mode, behind the core tree's trunk delay buffers.
 - Mutant 27 (fabric clock mux select held in functional position) survives:
   the specification gives the fabric domain no effect at the ports in scan
   mode.
@@ -115,7 +133,8 @@ The full list, with figures, is `signoff/pending`.
   pass at both levels, with 100% line and branch coverage.
 - Clock trees of both levels: memories on their slice's register leaves, the
   top's trunk to the four slices at equal length, balanced to the slices'
-  insertion delay.
+  insertion delay; the tree builder's stacked clock cells spread
+  (`flow/bootes_agu/clock_spread.tcl`).
 - The slice's port budgets derived from the top (`doc/budgets.rst`) stand in
   its constraints of both modes and in `signoff/agu_slice.toml`; sign-off's
   sdc check passes them.
@@ -123,9 +142,14 @@ The full list, with figures, is `signoff/pending`.
   sign-off run passes every check but electrical, slack and clocks (DRC,
   LVS, antennas, drop, equivalence, gate-level simulation, crossings and
   power among them).
-- The project's own checks: four-state simulation (no control output unknown
-  after reset), gather latency, scan shift through all 16 chains, SLVT share,
-  weight bus, each seen to fail on its bad input in `tests/cases/`.
+- `bootes_agu` routed with no violation and streamed to GDS with the slices'
+  GDS; its whole sign-off run passes placement, macros, grid, routing, DRC,
+  LVS, corners, parasitics, the constraint checks, bench, coverage and
+  mutants.
+- The project's own checks on both routed levels: four-state simulation (no
+  control output unknown after reset), gather latency, scan shift through
+  all 16 chains, SLVT share, weight bus and the top floorplan check pass,
+  each seen to fail on its bad input in `tests/cases/`.
 
 ## Tools
 
