@@ -54,3 +54,24 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Ports that the final netlist ties or leaves unread, each by the interface
+[[allow]]
+what = "constant_output"
+names = ["tile_mask[0]"]
+reason = "lane 0 carries a block on every beat: tile_mask is 1111, or (1 << (n mod 4)) - 1 on a tile's last beat (doc/interface.rst, Tile output)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only htrans[1] tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, which have no effect (doc/interface.rst, AHB-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every writable register field lies in bits 15:0, and writes to reserved bits are ignored (doc/interface.rst, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["tok_data[26]", "tok_data[27]", "tok_data[28]", "tok_data[29]", "tok_data[30]"]
+reason = "token entry bits 30:26 are ignored (doc/plan.rst, Token entries)"
