@@ -75,3 +75,57 @@ reason = "every writable register field lies in bits 15:0, and writes to reserve
 what = "unread_input"
 names = ["tok_data[26]", "tok_data[27]", "tok_data[28]", "tok_data[29]", "tok_data[30]"]
 reason = "token entry bits 30:26 are ignored (doc/plan.rst, Token entries)"
+
+# Clock-domain crossings of the top (drafts of signoff's crossings check on
+# top run 13's final netlist, each with the design's scheme)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll.LOCK", "u_reg_crossing.ack_q", "u_reg_crossing.req_q"]
+reason = "PLL lock into fab_clk (PLL_STATUS.LOCK), and the register crossing's request and acknowledge levels, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_rst_sync.stage1", "u_fab_rst_sync.stage2"]
+reason = "fabric reset: asserted asynchronously, released through its reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2"]
+reason = "core reset, held while the PLL is unlocked: asserted asynchronously, released through its reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_fab_sync.meta"]
+reason = "the core reset pin seen in the fabric domain, which keeps a request standing through a fabric reset alone"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.stage2", "u_pll.LOCK"]
+reason = "the released core reset and the PLL lock, which hold the core domain's registers in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan inputs, which only shift mode uses; in func mode scan_en is low and the chains' data is not taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_crossing.acc_index"]
+to = ["u_core_regs.cfg_bias", "u_core_regs.cfg_inject", "u_core_regs.cfg_token_shift", "u_core_regs.err_count_q", "u_core_regs.err_status_q", "u_reg_crossing.rdata"]
+reason = "register index held in the fabric domain while the request stands, taken in the core domain once the synchronised request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_crossing.acc_wdata", "u_reg_crossing.acc_write"]
+to = ["u_core_regs.cfg_bias", "u_core_regs.cfg_inject", "u_core_regs.cfg_token_shift", "u_core_regs.err_count_q", "u_core_regs.err_status_q"]
+reason = "write data and direction held in the fabric domain while the request stands, taken in the core domain once the synchronised request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_crossing.rdata"]
+to = ["u_ahb_slave.ahb_hrdata"]
+reason = "read data held in the core domain once the acknowledge is raised, taken in the fabric domain once the synchronised acknowledge arrives"

@@ -63,7 +63,7 @@ judged by the sign-off configuration of commit f2b9928.
 | Slice DRC, LVS | no violation | 0 router violations, 0 DRC beyond the stock markers, LVS passes | same |
 | Slice utilization | 53% +- 3 | 53% placed, 62.2% routed | `scripts/check_floorplan_slice.tcl`, slice run I |
 | Slice pin channels | at most 10 um | 7.49 um | same |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL only on 13 pending rows that now pass; open gatesim, equiv, rtl, power, ir, structure (since passed with `[[allow]]` entries), crossings, slack, clocks, electrical, levels | top run 13, `signoff run signoff/bootes_agu.toml` |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL only on 13 pending rows that now pass; open gatesim, equiv, rtl, power, ir, structure and crossings (both since passed with new entries), slack, clocks, electrical, levels | top run 13, `signoff run signoff/bootes_agu.toml` |
 | Top DRC, LVS | no violation | 0 DRC beyond the stock markers, LVS passes | same |
 | Top setup, worst corner | WNS at least 0 | -112.8 ps at SS func (79 endpoints) | same |
 | Top hold, worst corner | at least 0 | -40.2 ps at FF func; -482.0 ps at SS in shift | same |
@@ -100,10 +100,15 @@ The full list, with figures, is `signoff/pending`.
   slice's own share measures 1.03% against 1%. A probe that adds a 1.5 um M7
   strap per net and pitch over the slices brings the top to 1.97% and the
   sum to 2.87% (`runs/top-route.rst`); the floorplan does not yet draw it.
-- The top's sign-off lists 311 crossings of the final netlist with no
-  `[[crossing]]` entry. (Its constant output `tile_mask[0]` and 22 unread
-  inputs now stand under `[[allow]]` with the interface's reasons; the
-  structure check passes with them on top run 13, `--only structure`.)
+- The top's whole run on run 13 found 311 crossings without a
+  `[[crossing]]` entry, a constant output (`tile_mask[0]`) and 22 unread
+  inputs. The crossings now stand in `signoff/bootes_agu.toml` with their
+  schemes (two-stage synchronisers, reset synchronisers, data qualified by
+  the register crossing's synchronised request and acknowledge; the scan
+  inputs as `other`, taken on the reason alone), and the tied and unread
+  ports under `[[allow]]` with the interface's reasons; `--only crossings`
+  and `--only structure` pass with them on top run 13, and no whole run has
+  judged them yet.
 - Port budgets derived again from both routed levels exceed the slice's
   budget in four groups (the reset input takes 86% at the top against 65%);
   the committed budgets (`doc/budgets.rst`) are still the estimates from the
