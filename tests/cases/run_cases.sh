@@ -111,6 +111,21 @@ if make_case tests/cases/clock_skew_late_slice.tcl "$top_odb" "$work/clock_skew_
     'FAIL slow both levels, .* farthest [2-9][0-9][0-9]\.[0-9] ps from the mean'
 fi
 
+# One slice moved off its planned place; the floorplan check ends with its
+# own verdict line, so its failure is judged here
+echo "cases: floorplan_top_moved_slice"
+if make_case tests/cases/floorplan_top_moved_slice.tcl "$top_odb" "$work/floorplan_top_moved_slice.odb"; then
+  log=$work/floorplan_top_moved_slice.log
+  TOP_ODB=$work/floorplan_top_moved_slice.odb openroad -no_splash -exit scripts/check_floorplan_top.tcl >"$log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && tail -n 1 "$log" | grep -q '^FLOORPLAN CHECK FAIL' && grep -q 'u_slice0.*not flush' "$log"; then
+    echo "case floorplan_top_moved_slice: failed as expected, $(tail -n 1 "$log")"
+  else
+    echo "case floorplan_top_moved_slice: MISSED (exit $status), see $log"
+    missed=$((missed + 1))
+  fi
+fi
+
 if [ $missed -ne 0 ]; then
   echo "cases: $missed missed FAIL"
   exit 1

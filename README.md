@@ -116,9 +116,6 @@ The full list, with figures, is `signoff/pending`.
 - Clock skew across both levels: slice-boundary registers lie up to 97.3 ps
   from their mean at SS against the 46.9 ps window.
 - The routed slice fills 62.2% of its rows against the plan's 53%.
-- The top floorplan check (`scripts/check_floorplan_top.tcl`) passes on top
-  run 13 but has no bad-input case in `tests/cases/` yet, so it has not been
-  seen to fail.
 - Minimum input delays of zero at the top's ports make hold repair put
   HB4xp67 cells on inputs, and `tok_data` inputs still miss hold by 25.8 ps
   at SS.
@@ -157,8 +154,9 @@ The full list, with figures, is `signoff/pending`.
   mutants.
 - The project's own checks on both routed levels: four-state simulation (no
   control output unknown after reset), gather latency, scan shift through
-  all 16 chains, SLVT share and weight bus pass, each seen to fail on its
-  bad input in `tests/cases/`.
+  all 16 chains, SLVT share, weight bus and the top floorplan check pass,
+  each seen to fail on its bad input in `tests/cases/` (the top floorplan
+  check on a copy of top run 13 with one slice moved by 5.4 um).
 
 ## Tools
 
