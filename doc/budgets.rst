@@ -160,6 +160,39 @@ need the scale return held up to 32 ps after the edge (``sc_ret_scale[3]``
 of ``u_slice0``), and the drain and status outputs up to 14 ps. The check
 failed on these six groups while the slice's constraints assumed ``-min 0``.
 
+Routed figures
+--------------
+
+``scripts/port_budgets.sh`` on the routed databases and extracted parasitics
+of slice run I and top run 13 (``make check-port-budgets``) gives:
+
+.. table:: Slice port budgets on the routed levels (slice run I, top run 13)
+
+   =============  =========  =====  =====  ======  =======  ======  ========  ====
+   Port group     Direction  Mode   Ports  Mean %  Worst %  Budget  Earliest  OK
+   =============  =========  =====  =====  ======  =======  ======  ========  ====
+   reset          input      func       4    62.3     85.4      86        13  FAIL
+   write          input      func    1148    28.6     43.8      44        -1  PASS
+   element read   input      func     144    24.6     46.1      47         0  PASS
+   scale read     input      func      76    22.7     34.1      35         0  PASS
+   scale return   output     func      52    13.7     23.8      24        -5  FAIL
+   exponent       input      func      48    32.6     41.6      43         3  PASS
+   drain          input      func      20    34.7     42.8      45         4  PASS
+   drain          output     func    1032    33.8     45.9      46        -6  FAIL
+   configuration  input      func      24    43.1     55.5      56         9  PASS
+   status         output     func      24    24.8     34.0      35        -7  FAIL
+   scan           input      shift     12    51.8     52.5      62         0  PASS
+   scan           output     shift     12    51.5     51.9      62         1  PASS
+   =============  =========  =====  =====  ======  =======  ======  ========  ====
+
+Four groups fail. The routed top takes 86% of the period to bring ``rst_n``
+to the slices (``u_slice2``), against the 65% limit and the 50% that the
+slice's constraints give it, and the top's capturing registers need the
+scale return, drain and status outputs held up to 5 to 7% of the period
+after the edge, where the slice's constraints assume 4% and 2%. These
+figures are not yet in the slice's constraints: doing so calls for a new
+slice run, and the reset path to the slices for a change at the top.
+
 The slice's constraints carry these budgets in both files that sign-off
 reads: ``flow/sdc/agu_slice_func.sdc`` and ``flow/sdc/agu_slice_shift.sdc``
 give each group its ``-min`` and ``-max``, and ``signoff/agu_slice.toml``
