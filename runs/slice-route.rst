@@ -239,5 +239,5 @@ the 24th iteration (144 violations, 2 h 10 min after the start), once the
 top had routed, so that the top's GDS, views and sign-off all rest on run
 I's layout. Run I's results were left untouched (the stage writes them only
 at its end). The slice's sign-off stays as recorded in ``runs/signoff.csv``.
-Writing the marker report at each iteration (``-drc_report_iter_step``) is
-the first change for the stage's next run.
+The stage now writes the marker report after each iteration
+(``-drc_report_iter_step 1``); it has not run since.

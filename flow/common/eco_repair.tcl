@@ -236,7 +236,10 @@ global_route -congestion_report_file $report_dir/congestion.rpt {*}$::env(GLOBAL
 # the 40th took 8 minutes each. Routing therefore ends after 36 iterations,
 # and any marker left is for sign-off's routing check to report.
 set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 36}]
-detailed_route -output_drc $report_dir/drc.rpt -verbose 1 -droute_end_iter $end_iteration
+# A marker report after every iteration shows where a slow route stands
+# (on slice run I the stage ran at one thread's pace from its ninth
+# iteration, and nothing told where).
+detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter $end_iteration
 set violations [detailed_route_num_drvs]
 eco_say "$violations routing violations after the ECO's detailed route"
 
