@@ -403,3 +403,10 @@ Everything else of the tree step matches run 13: 10 trunk delay buffers,
 registers 471.9 to 600.3 ps at SS (mean 540.9 ps), the same hold repair,
 setup WNS +5.5 ps at SS and hold +9.6 ps at FF by the flow's estimate;
 global routing without overflow, 960,452 um.
+
+The second M7 strap over the slices is now part of ``flow/bootes_agu/supply.tcl``
+(``::fp(m7_slice_width)`` 1.5 um, 2.7 um right of each main strap). A
+floorplan of the top with it (scratch build, synthesis of run 13) drew 122
+straps, and ``check_power_grid`` found every shape of VDD, VSS and VDDPLL
+connected. No placed or routed run has used it yet: runs 13 and 14 were
+made before it.

@@ -16,6 +16,8 @@ set ::fp(m7_width) 0.544
 set ::fp(m7_spacing) 4.856
 set ::fp(m7_pitch) 10.8
 set ::fp(m7_offset) 2.0
+# second strap of each net and pitch over the slices (supply.tcl)
+set ::fp(m7_slice_width) 1.5
 
 # Bump array and the M8 and M9 mesh under it: a VDD and a VSS strap 5 um apart
 # every 10 um, so each bump of the 40 um array lands on a strap of its net.

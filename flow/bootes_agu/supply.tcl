@@ -228,6 +228,66 @@ foreach side {left right} {
   puts "PLL supply, $side ring: $bridges ground bridges on M8"
 }
 
+# A second M7 strap of each net in every pitch over the slices. The slices'
+# current leaves the top's M7 at their M6 supply pins (0.288 um every 5.4 um)
+# and runs along them to the next via stack, and with one strap pair every
+# 10.8 um the top's grid dropped 3.16% of VDD against its 2% share (top run
+# 11, tree database). A probe that drew these straps on top run 13's tree
+# database (runs/probes/m7_over_slices.tcl) measured 1.97% with them
+# (runs/top-route.rst). Each strap lies 2.7 um right of a main strap, as tall
+# as the slice, with vias onto the slice's M6 pins and under the M8 mesh of
+# its net.
+proc supply_boxes {net_name layer_name} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [fp_um [$box xMin]] [fp_um [$box yMin]] [fp_um [$box xMax]] [fp_um [$box yMax]]]
+      }
+    }
+  }
+  return $boxes
+}
+set slice_strap_w $::fp(m7_slice_width)
+set slice_straps 0
+foreach net_name {VDD VSS} {
+  set wire [supply_wire $net_name]
+  set mesh [supply_boxes $net_name M8]
+  set first [expr {$::fp(m7_offset) + ($net_name eq "VDD" ? 0 : $::fp(m7_width) + $::fp(m7_spacing))}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "agu_slice"} continue
+    set box [$inst getBBox]
+    set sx0 [fp_um [$box xMin]]
+    set sx1 [fp_um [$box xMax]]
+    set sy0 [fp_um [$box yMin]]
+    set sy1 [fp_um [$box yMax]]
+    set pins {}
+    foreach pair [[$inst findITerm $net_name] getGeometries] {
+      lassign $pair layer rect
+      if {[$layer getName] eq "M6"} {
+        lappend pins [list [fp_um [$rect xMin]] [fp_um [$rect yMin]] [fp_um [$rect xMax]] [fp_um [$rect yMax]]]
+      }
+    }
+    for {set x [expr {$first + 2.7}]} {$x < $sx1} {set x [expr {$x + $::fp(m7_pitch)}]} {
+      set x1 [expr {$x + $slice_strap_w}]
+      if {$x < $sx0 || $x1 > $sx1} continue
+      supply_rect $wire M7 $x $sy0 $x1 $sy1
+      incr slice_straps
+      foreach other [concat $pins $mesh] via [concat [lrepeat [llength $pins] VIA67] [lrepeat [llength $mesh] VIA78]] {
+        lassign $other ox0 oy0 ox1 oy1
+        set ix0 [expr {max($x, $ox0)}]
+        set ix1 [expr {min($x1, $ox1)}]
+        set iy0 [expr {max($sy0, $oy0)}]
+        set iy1 [expr {min($sy1, $oy1)}]
+        if {$ix1 > $ix0 && $iy1 > $iy0} {
+          supply_vias $wire $via $ix0 $iy0 $ix1 $iy1 0.08
+        }
+      }
+    }
+  }
+}
+puts "Supply over the slices: $slice_straps M7 straps of $slice_strap_w um"
+
 # VDD and VSS bumps on the 40 um array, alternating like a checkerboard. The
 # site over the PLL has none, and its two neighbours are the VDDPLL bumps.
 set bumps 0
