@@ -100,8 +100,7 @@ The full list, with figures, is `signoff/pending`.
   slice's own share measures 1.03% against 1%. A probe that adds a 1.5 um M7
   strap per net and pitch over the slices brings the top to 1.97% and the
   sum to 2.87% (`runs/top-route.rst`); the floorplan draws it since
-  commit 8ee7a03, and no
-  placed or routed run has used it yet.
+  commit 8ee7a03, and no placed or routed run has used it yet.
 - The top's whole run on run 13 found 311 crossings without a
   `[[crossing]]` entry, a constant output (`tile_mask[0]`) and 22 unread
   inputs. The crossings now stand in `signoff/bootes_agu.toml` with their
