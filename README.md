@@ -94,8 +94,8 @@ The full list, with figures, is `signoff/pending`.
 - The top misses setup by 112.8 ps at SS (`u_write_path.claim_valid` to the
   write data), hold by 40.2 ps at FF on entry queue scan inputs and by 482
   ps at SS in shift mode, where a chain steps from the AHB slave's
-  `fab_clk` flops to the weight station's `core_clk` flops, whose tree is
-  about 480 ps deeper (putting each chain's `fab_clk` flops at its tail is
+  `fab_clk` flops to the weight station's `core_clk` flops, which see the
+  clock later through the core tree's trunk (putting each chain's `fab_clk` flops at its tail is
   the planned fix, not yet made); its port registers spread 80.6 ps around their mean against 46.9,
   62 clock pins exceed 60 ps of slew and 298 pins 0.32 ns.
 - The top grid drops 3.20% of VDD against its 2% share (4.23% in all); the
