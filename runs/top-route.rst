@@ -410,3 +410,18 @@ floorplan of the top with it (scratch build, synthesis of run 13) drew 122
 straps, and ``check_power_grid`` found every shape of VDD, VSS and VDDPLL
 connected. No placed or routed run has used it yet: runs 13 and 14 were
 made before it.
+
+Detailed routing of run 14 on 8 threads reached no violation in eight
+iterations and 1 h 55 min::
+
+  [INFO DRT-0199]   Number of violations = 36225.
+  [INFO DRT-0199]   Number of violations = 8815.
+  [INFO DRT-0199]   Number of violations = 7577.
+  [INFO DRT-0199]   Number of violations = 309.
+  [INFO DRT-0199]   Number of violations = 14.
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Wire length 840,477 um, 714,149 vias. Fill, final report and GDS merge
+followed; ``runs/pictures/bootes_agu_route.png`` is now run 14's layout.
