@@ -218,11 +218,11 @@ last column.
      - n/a
      - ``slice-route.rst``
    * - top 14 (clock leaf fix)
-     - detailed routing
-     - +5.5 after the tree
+     - final, whole sign-off run
+     - -110.2 (sign-off, SS func)
+     - -1,199
+     - -71.1 (FF func); -473.7 in shift at SS
      - 0
-     - +9.6 after the tree
-     - 0
-     - running when recorded
-     - 62,204 cells
+     - 0 after 8 iterations; sign-off DRC and LVS pass
+     - 9,291 of cells
      - ``top-route.rst``

@@ -22,10 +22,11 @@ bootes_agu,core_area_um2,126214
 bootes_agu,die_area_um2,127149
 bootes_agu,excepted_endpoints,5653
 bootes_agu,exceptions,31
-bootes_agu,hold_slack_ns,-0.482037
+bootes_agu,hold_slack_ns,-0.473679
 bootes_agu,max_delays_ns,12.1875
 bootes_agu,period_ns,7.5
-bootes_agu,setup_slack_ns,-0.112782
+bootes_agu,power_mw,369.601
+bootes_agu,setup_slack_ns,-0.110236
 bootes_agu,synth_cells,44388
 bootes_agu,timed_endpoints,50393
-bootes_agu,wire_length_um,840075
+bootes_agu,wire_length_um,840478

@@ -425,3 +425,44 @@ iterations and 1 h 55 min::
 
 Wire length 840,477 um, 714,149 vias. Fill, final report and GDS merge
 followed; ``runs/pictures/bootes_agu_route.png`` is now run 14's layout.
+
+Sign-off of run 14
+==================
+
+``signoff run signoff/bootes_agu.toml -j 10 --record`` on run 14's final
+database (flow of commit 17cacb1, with the ``[[allow]]`` and
+``[[crossing]]`` entries of the later commits; slice run I's views and
+GDS), 30 minutes::
+
+  SIGNOFF FAIL bootes_agu (not signed off): 20 passed; failed: gatesim, equiv, rtl, power; open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The four failed checks failed only on their stale pending rows (``nothing
+fails under the pending row``): with ``core_clk_out`` on a core_clk leaf,
+all nine gate-level bench runs pass on the final netlist, the final netlist
+matches the synthesised netlist and the RTL, and the workload gives power
+(369.6 mW for the top with the four slices). Structure and crossings pass
+with their new entries. Still open:
+
+* slack: setup -110.2 ps at SS func (49 endpoints, the same
+  ``claim_valid`` paths), ``wt_out[281]`` -24.6 ps; hold -71.1 ps at FF func
+  (1,391 endpoints, ``push_entry_q`` to the entry queue's row words; run 13:
+  -40.2 ps and 551), -41.8 ps at TT, -17.5 ps at SS (``tok_data``); shift
+  hold -473.7 ps at SS.
+* clocks: port skew 81.2 ps at SS (380 port registers over 46.9 ps); clock
+  slew 92.8 ps at TT at 47 row register pins.
+* electrical: 278 pins over 0.32 ns at SS (worst 0.688 ns); ``scan_in[12]``
+  and ``scan_in[13]`` without a buffer.
+* ir: the sign-off's own analysis gives VDD 4.82% (33.7 mV at ``u_slice2``)
+  and VSS 3.89% (27.2 mV at ``u_pll``) against 2%.
+* levels: slice run I's run is OPEN.
+
+The only change from run 13 is one leaf, yet the hold at FF on the entry
+queue's row words is 31 ps worse; the tree step's figures are equal, so the
+difference lies in the routed clock and data wires, not examined further.
+
+The project's checks on slice run I and top run 14 (``make -k checks``):
+flat timing setup -110.2 ps at SS func, hold -71.1 ps at FF func and -473.7
+ps at SS shift; clock skew 96.1 ps at SS and 82.7 ps at FF against 46.9;
+port budgets with the same four groups over (reset input 82%); IR split as
+on run 13 (3.20% top, 4.23% in all); scan shift, SLVT share, weight bus,
+four-state, gather latency and the top floorplan check pass.
