@@ -21,39 +21,38 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**. Both levels go from RTL to routed GDS and
 through whole sign-off runs. `agu_slice` (slice run I) leaves three checks
-open. `bootes_agu` (top run 13) routes with no violation and passes DRC, LVS
-and the placement, grid, routing and constraint checks, but its clock output
-`core_clk_out` was hung on a leaf of `fab_clk` by the tree step, so the
-gate-level bench, equivalence, power and IR checks fail on its netlist; the
-flow is fixed (commit 17cacb1) and top run 14 was in detailed routing with
-the fix when this was recorded. The RTL is frozen at commit 678b9b1; a later
-RTL change needs a reason from a report, a review or a failing test,
-recorded in `runs/`. The figures come from the RTL of commit 678b9b1 and
-the runs that each row names (`runs/runs.rst`): slice run I (flow of commit
-5313755) judged against the constraints of commit ae2287f, and top run 13
-(flow of commit e36aabc, final report and GDS after commit f2b9928),
-judged by the sign-off configuration of commit f2b9928.
+open: slack, clocks and electrical. `bootes_agu` (top run 14) routes with no
+violation and passes 20 checks, DRC, LVS, equivalence, the gate-level bench
+and power among them; it leaves IR drop, slack, clocks, electrical and the
+levels check open. The RTL is frozen at commit 678b9b1; a later RTL change
+needs a reason from a report, a review or a failing test, recorded in
+`runs/`. The figures come from the RTL of commit 678b9b1 and the runs that
+each row names (`runs/runs.rst`): slice run I (flow of commit 5313755)
+judged against the constraints of commit ae2287f, and top run 14 (flow of
+commit 17cacb1) judged by the sign-off configuration of commit 8ee7a03.
+The later flow change of commit 8ee7a03 (a second M7 strap over the slices)
+has not been in a run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.632 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
 | Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL |
-| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 13 |
+| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 14 |
 | Mutants | 85% of all, 70% in control | 96.7%, 100% | `make mutants` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
-| Top balanced to the slices | gap as small as buffers allow | +1.3 ps at SS, +8.9 ps at FF after 10 trunk delay buffers | top run 13, `runs/top-route.rst` |
-| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 97.3 ps at SS, 84.1 ps at FF | `scripts/clock_skew.tcl`, slice run I, top run 13 |
-| SLVT share | at most 35% of cells | 14.43% slice, 12.63% top, 13.71% design | `scripts/slvt_share.tcl`, slice run I, top run 13 |
-| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 1.03% slice, 3.20% top, 4.23% in all | `scripts/ir_split.sh`, slice run I, top run 13 |
+| Top balanced to the slices | gap as small as buffers allow | +1.3 ps at SS, +8.9 ps at FF after 10 trunk delay buffers | top run 14, `runs/top-route.rst` |
+| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 96.1 ps at SS, 82.7 ps at FF | `scripts/clock_skew.tcl`, slice run I, top run 14 |
+| SLVT share | at most 35% of cells | 14.43% slice, 12.63% top, 13.71% design | `scripts/slvt_share.tcl`, slice run I, top run 14 |
+| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 1.03% slice, 3.20% top, 4.23% in all (sign-off's own analysis of the top: 4.82%) | `scripts/ir_split.sh`, slice run I, top run 14 |
 | Static IR drop, VDDPLL | 2% | 0.93% | same |
-| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -112.8 ps at SS func; hold -40.2 ps at FF func, -482.0 ps at SS shift | `scripts/flat_timing.sh`, slice run I, top run 13 |
+| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -110.2 ps at SS func; hold -71.1 ps at FF func, -473.7 ps at SS shift | `scripts/flat_timing.sh`, slice run I, top run 14 |
 | Slice global route | no overflow | 0 | slice run I |
 | Slice detailed route | no violation | 0 after 33 iterations | slice run I, `runs/slice-route.rst` |
-| Top global route | no overflow | 0 (959,914 um) | top run 13 |
-| Top detailed route | no violation | 0 after 8 iterations (840,074 um) | top run 13, `runs/top-route.rst` |
-| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,743 | `scripts/scan_shift_sim.sh`, slice run I, top run 13 |
+| Top global route | no overflow | 0 (960,452 um) | top run 14 |
+| Top detailed route | no violation | 0 after 8 iterations (840,477 um) | top run 14, `runs/top-route.rst` |
+| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,743 | `scripts/scan_shift_sim.sh`, slice run I, top run 14 |
 | Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 passed, open electrical, slack, clocks | slice run I, `signoff run signoff/agu_slice.toml` |
 | Slice setup, worst of SS, TT, FF | WNS at least 0 | -12.0 ps at SS (9 endpoints inside the slice) | same |
 | Slice hold, worst corner | at least 0 | -22.1 ps at FF (190 endpoints, slice inputs), -6.9 ps at TT | same |
@@ -63,13 +62,13 @@ judged by the sign-off configuration of commit f2b9928.
 | Slice DRC, LVS | no violation | 0 router violations, 0 DRC beyond the stock markers, LVS passes | same |
 | Slice utilization | 53% +- 3 | 53% placed, 62.2% routed | `scripts/check_floorplan_slice.tcl`, slice run I |
 | Slice pin channels | at most 10 um | 7.49 um | same |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL only on 13 pending rows that now pass; open gatesim, equiv, rtl, power, ir, structure and crossings (both since passed with new entries), slack, clocks, electrical, levels | top run 13, `signoff run signoff/bootes_agu.toml` |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL only on 4 pending rows that now pass (gatesim, equiv, rtl, power); 20 passed; open ir, slack, clocks, electrical, levels | top run 14, `signoff run signoff/bootes_agu.toml` |
 | Top DRC, LVS | no violation | 0 DRC beyond the stock markers, LVS passes | same |
-| Top setup, worst corner | WNS at least 0 | -112.8 ps at SS func (79 endpoints) | same |
-| Top hold, worst corner | at least 0 | -40.2 ps at FF func; -482.0 ps at SS in shift | same |
-| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | 80.6 ps at SS; 87.9 ps at TT at 62 pins | same |
-| Top slew | at most 0.32 ns | 298 pins over at SS, worst 0.654 ns | same |
-| Gate-level bench on the top's final netlist | every run passes | 0 of 9 (core_clk_out on fab_clk); 9 of 9 on the synthesised netlist | same |
+| Top setup, worst corner | WNS at least 0 | -110.2 ps at SS func (49 endpoints) | same |
+| Top hold, worst corner | at least 0 | -71.1 ps at FF func; -473.7 ps at SS in shift | same |
+| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | 81.2 ps at SS; 92.8 ps at TT at 47 pins | same |
+| Top slew | at most 0.32 ns | 278 pins over at SS, worst 0.688 ns | same |
+| Gate-level bench on the top's final netlist | every run passes | 9 of 9 (top run 13, with core_clk_out on a fab_clk leaf: 0 of 9) | same |
 
 ### Open
 
@@ -77,10 +76,8 @@ The full list, with figures, is `signoff/pending`.
 
 - Top run 13's tree step hung `core_clk_out`'s port buffer on a `fab_clk`
   leaf, which the sign-off's equivalence check and every gate-level bench
-  run found; power and IR have no activity for it. The tree step now keeps
-  each such pin on a leaf of its own clock (commit 17cacb1), and top run 14
-  with that fix was in detailed routing when this was recorded. Mending run
-  13's routed database alone was refused by the router (DRT-1231).
+  run found. The tree step now keeps each such pin on a leaf of its own
+  clock (commit 17cacb1), and top run 14 passes those checks.
 - The slice's whole sign-off run leaves three checks open. Slew: 409 pins
   over 0.32 ns at SS, the worst on the inverter from `scan_mode` to the
   memories' chip enables, and the three `scan_out` ports without a buffer.
@@ -91,36 +88,31 @@ The full list, with figures, is `signoff/pending`.
   slice run I, still had 144 routing violations after 24 iterations at one
   thread's pace and was stopped; the slice stays on run I. Slice run J
   (derived budgets from synthesis) routed with one marker left.
-- The top misses setup by 112.8 ps at SS (`u_write_path.claim_valid` to the
-  write data), hold by 40.2 ps at FF on entry queue scan inputs and by 482
-  ps at SS in shift mode, where a chain steps from the AHB slave's
+- The top (run 14) misses setup by 110.2 ps at SS (`u_write_path.claim_valid`
+  to the write data), hold by 71.1 ps at FF (entry queue row words) and by
+  474 ps at SS in shift mode, where a chain steps from the AHB slave's
   `fab_clk` flops to the weight station's `core_clk` flops, which see the
-  clock later through the core tree's trunk (putting each chain's `fab_clk` flops at its tail is
-  the planned fix, not yet made); its port registers spread 80.6 ps around their mean against 46.9,
-  62 clock pins exceed 60 ps of slew and 298 pins 0.32 ns.
-- The top grid drops 3.20% of VDD against its 2% share (4.23% in all); the
-  slice's own share measures 1.03% against 1%. A probe that adds a 1.5 um M7
-  strap per net and pitch over the slices brings the top to 1.97% and the
+  clock later through the core tree's trunk (putting each chain's
+  `fab_clk` flops at its tail is the planned fix, not yet made); its port registers spread 81.2 ps around
+  their mean against 46.9, 47 clock pins exceed 60 ps of slew and 278 pins
+  0.32 ns.
+- The top grid drops 3.20% of VDD against its 2% share (4.23% in all) by
+  `scripts/ir_split.sh`, and the sign-off's own analysis of the whole top
+  gives 4.82% of VDD and 3.89% of VSS; the slice's own share measures 1.03%
+  against 1%. A probe that adds a 1.5 um M7 strap per net and pitch over
+  the slices brings the top to 1.97% and the
   sum to 2.87% (`runs/top-route.rst`); the floorplan draws it since
   commit 8ee7a03, and no placed or routed run has used it yet.
-- The top's whole run on run 13 found 311 crossings without a
-  `[[crossing]]` entry, a constant output (`tile_mask[0]`) and 22 unread
-  inputs. The crossings now stand in `signoff/bootes_agu.toml` with their
-  schemes (two-stage synchronisers, reset synchronisers, data qualified by
-  the register crossing's synchronised request and acknowledge; the scan
-  inputs as `other`, taken on the reason alone), and the tied and unread
-  ports under `[[allow]]` with the interface's reasons; `--only crossings`
-  and `--only structure` pass with them on top run 13, and no whole run has
-  judged them yet.
 - Port budgets derived again from both routed levels exceed the slice's
-  budget in four groups (the reset input takes 86% at the top against 65%);
+  budget in four groups (the reset input takes 82% at the top on run 14
+  against 65%);
   the committed budgets (`doc/budgets.rst`) are still the estimates from the
   tree databases.
-- Clock skew across both levels: slice-boundary registers lie up to 97.3 ps
+- Clock skew across both levels: slice-boundary registers lie up to 96.1 ps
   from their mean at SS against the 46.9 ps window.
 - The routed slice fills 62.2% of its rows against the plan's 53%.
 - Minimum input delays of zero at the top's ports make hold repair put
-  HB4xp67 cells on inputs, and `tok_data` inputs still miss hold by 25.8 ps
+  HB4xp67 cells on inputs, and `tok_data` inputs still miss hold by 17.5 ps
   at SS.
 - The top's tree builder runs without its own latency balancing, which
   crashes on the mux-driven root; the trunk and the clock gate taps balance
@@ -152,9 +144,15 @@ The full list, with figures, is `signoff/pending`.
   LVS, antennas, drop, equivalence, gate-level simulation, crossings and
   power among them).
 - `bootes_agu` routed with no violation and streamed to GDS with the slices'
-  GDS; its whole sign-off run passes placement, macros, grid, routing, DRC,
-  LVS, corners, parasitics, the constraint checks, bench, coverage and
-  mutants.
+  GDS (top run 14); its whole sign-off run passes 20 checks: placement,
+  macros, grid, routing, DRC, LVS, corners, parasitics, the constraint
+  checks, equivalence, the gate-level bench, power, structure, crossings,
+  bench, coverage and mutants among them.
+- The top's clock-domain crossings stand in `signoff/bootes_agu.toml` with
+  their schemes (two-stage synchronisers, reset synchronisers, data
+  qualified by the register crossing's synchronised request and
+  acknowledge; the scan inputs as `other`, taken on the reason alone), and
+  its tied and unread ports under `[[allow]]` with the interface's reasons.
 - The project's own checks on both routed levels: four-state simulation (no
   control output unknown after reset), gather latency, scan shift through
   all 16 chains, SLVT share, weight bus and the top floorplan check pass,
