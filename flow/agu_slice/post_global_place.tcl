@@ -18,4 +18,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# A buffer between each scan port and its chain
+set ::env(SCAN_PORT_BUFFER) BUFx4f_ASAP7_75t_R
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]

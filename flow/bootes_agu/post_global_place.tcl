@@ -13,4 +13,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # slices, whose scan ports the RTL connects.
 set ::env(SCAN_CHAINS) {12 13 14 15}
 set ::env(SCAN_TAIL_EXCLUDE) {*_sync.meta*}
+# The fabric clock's flops end their chains (scan_stitch.tcl)
+set ::env(SCAN_TAIL_ROOTS) {u_fab_clk_mux.*}
+set ::env(SCAN_PORT_BUFFER) BUFx4f_ASAP7_75t_R
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]

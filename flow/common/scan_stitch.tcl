@@ -6,6 +6,16 @@
 # westward and eastward, with an even band count so the chain starts and ends
 # on the east side, next to the pins. SDFH has only an inverted output, so
 # every stage inverts the shifted data.
+#
+# Flops whose clock comes from a root named in SCAN_TAIL_ROOTS move to the
+# end of their chain, in their walking order. In shift mode one scan clock
+# reaches every flop, but through each functional clock's own tree, so a
+# chain that passes from one tree to another is timed across their skew.
+# With the other trees' flops last, a chain crosses once, from the core
+# tree into the other, and never back.
+#
+# SCAN_PORT_BUFFER names a buffer master that goes between each scan port
+# and its chain, so that no port drives or loads a flop's pin directly.
 set scan_flop_pattern {SDFH*}
 set band_height 2.7
 
@@ -27,6 +37,57 @@ proc stitch_output_net {inst} {
     $output connect $net
   }
   return $net
+}
+
+# The root of an instance's clock: the first driver up the clock pin's net
+# that is neither a buffer, an inverter nor a clock gate, or the port.
+proc stitch_clock_root {inst} {
+  set iterm [$inst findITerm CLK]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    error "scan stitch: [$inst getName] has no clock net"
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if { [llength [$net getBTerms]] } {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      error "scan stitch: clock net [$net getName] has no driver"
+    }
+    set up [$driver getInst]
+    set master [[$up getMaster] getName]
+    if { [string match ICG* $master] } {
+      set net [[$up findITerm CLK] getNet]
+    } elseif { [string match BUF* $master] || [string match INV* $master] } {
+      set net [[$up findITerm A] getNet]
+    } else {
+      return [$up getName]
+    }
+    if { $net eq "NULL" } {
+      error "scan stitch: clock path above [$inst getName] is open at [$up getName]"
+    }
+  }
+  error "scan stitch: no clock root within 64 cells above [$inst getName]"
+}
+
+# a buffer of SCAN_PORT_BUFFER beside a port, between two nets
+proc stitch_port_buffer {bterm input_net output_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  if { $master eq "NULL" } {
+    error "scan stitch: no master $::env(SCAN_PORT_BUFFER)"
+  }
+  set inst [odb::dbInst_create $block $master "scan_port_[string map {[ _ ] {}} [$bterm getName]]"]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  return $inst
 }
 
 # Chains follow the scan_in bus, or take the bits that SCAN_CHAINS lists
@@ -56,13 +117,41 @@ if { [info exists ::env(SCAN_TAIL_EXCLUDE)] } {
   set tail_exclude $::env(SCAN_TAIL_EXCLUDE)
 }
 
-# placed scan flops with their centres
+set tail_roots {}
+if { [info exists ::env(SCAN_TAIL_ROOTS)] } {
+  set tail_roots $::env(SCAN_TAIL_ROOTS)
+}
+
+# placed scan flops with their centres and whether they go to a chain's tail
 set flops {}
+set roots [dict create]
 foreach inst [$block getInsts] {
   if { [string match $scan_flop_pattern [[$inst getMaster] getName]] } {
     set box [$inst getBBox]
+    set tail 0
+    if { [llength $tail_roots] } {
+      set root [stitch_clock_root $inst]
+      dict incr roots $root
+      foreach pattern $tail_roots {
+        if { [string match $pattern $root] } {
+          set tail 1
+        }
+      }
+    }
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
-      [expr {([$box yMin] + [$box yMax]) / 2}]]
+      [expr {([$box yMin] + [$box yMax]) / 2}] $tail]
+  }
+}
+dict for {root count} $roots {
+  puts "scan stitch: $count flops clocked from $root"
+}
+if { [llength $tail_roots] } {
+  set tails 0
+  foreach flop $flops {
+    incr tails [lindex $flop 3]
+  }
+  if { !$tails } {
+    error "scan stitch: no flop is clocked from a root of SCAN_TAIL_ROOTS ($tail_roots)"
   }
 }
 set flops [lsort -integer -index 2 $flops]
@@ -82,13 +171,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set bands [expr {max(2, 2 * int(round(($y_high - $y_low) / (2.0 * $band_dbu))))}]
   set keyed {}
   foreach flop $strip {
-    lassign $flop inst x y
+    lassign $flop inst x y tail
     set band [expr {min($bands - 1, int(double($y - $y_low) / ($y_high - $y_low + 1) * $bands))}]
     set along [expr {$band % 2 ? $x : -$x}]
-    lappend keyed [list $band $along $inst]
+    lappend keyed [list $band $along $inst $tail]
   }
   set keyed [lsort -integer -index 1 $keyed]
   set keyed [lsort -integer -index 0 $keyed]
+  # the other trees' flops last, in walking order (lsort is stable)
+  set keyed [lsort -integer -index 3 $keyed]
+  set chain_tails 0
+  foreach entry $keyed {
+    incr chain_tails [lindex $entry 3]
+  }
 
   # move an excluded flop away from the end of the chain
   set last [expr {[llength $keyed] - 1}]
@@ -117,6 +212,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [odb::dbNet_create $block "scan_in\[$bit\]"]
     $in_term connect $previous
   }
+  if { [info exists ::env(SCAN_PORT_BUFFER)] } {
+    set buffered [odb::dbNet_create $block "scan_in_${bit}_buffered"]
+    stitch_port_buffer $in_term $previous $buffered
+    set previous $buffered
+  }
 
   foreach entry $keyed {
     set inst [lindex $entry 2]
@@ -135,7 +235,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $old_net
     }
   }
-  $out_term connect $previous
+  if { [info exists ::env(SCAN_PORT_BUFFER)] } {
+    set port_net [odb::dbNet_create $block "scan_out_${bit}_port"]
+    $out_term connect $port_net
+    stitch_port_buffer $out_term $previous $port_net
+  } else {
+    $out_term connect $previous
+  }
 
-  puts "scan stitch: chain $bit with [llength $keyed] flops in $bands bands"
+  puts "scan stitch: chain $bit with [llength $keyed] flops in $bands bands, the last $chain_tails on other clock trees"
 }
