@@ -95,6 +95,10 @@ export CTS_TRUNK_MASTERS      = agu_slice
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(abspath flow/sdc/bootes_agu_func.sdc)
+# Scan enable stays free in the flow's timing, so that repair also meets
+# hold on the scan paths inside each clock tree and at the scan ports
+# (bootes_agu_func.sdc).
+export TOP_SHIFT_REPAIR       = 1
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 5
 
@@ -104,6 +108,8 @@ export SETUP_SLACK_MARGIN     = 5
 # at u_gather.u_reducer.return_ok[1] (top run 9) and had not ended after 40
 # minutes, so repair is left to the clock tree step.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing, each step bounded: post_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = flow/common/post_global_route.tcl
 export ADDITIONAL_GDS         = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY        = fakeram.*|core_pll
 export CTS_LEAF_PORTS         = core_clk_out

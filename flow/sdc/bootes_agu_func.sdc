@@ -35,8 +35,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Functional mode: the clock muxes pass the PLL and fabric clocks
 set_case_analysis 0 [get_ports scan_mode]
-# Functional mode: scan enable off, clock gates follow their enables
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode: scan enable off, clock gates follow their enables.
+# The implementation flow's repair reads these constraints with
+# TOP_SHIFT_REPAIR set, which leaves scan enable free, so that the scan
+# paths between flops of one clock tree are timed too and get their hold
+# repair; sign-off times shift mode in bootes_agu_shift.sdc.
+set shift_repair [expr {[info exists ::env(TOP_SHIFT_REPAIR)] && $::env(TOP_SHIFT_REPAIR)}]
+if { !$shift_repair } {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # The clock muxes are AND-OR gates, whose scan leg the timer does not cut from
 # the select alone, so scan_clk is stopped at their outputs in this mode.
 set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] \
@@ -113,9 +120,17 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # they are bounded by one core period instead.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# Hold is not checked on the unused scan ports
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# Hold is not checked on the unused scan ports. For the flow's repair, the
+# ports get the shift mode's hold budget (bootes_agu_shift.sdc), counted
+# from the core clock's mean arrival, since the scan clock takes the core
+# clock's tree while shifting.
+if { $shift_repair } {
+  set_input_delay -min 0 {*}$core_ports [get_ports {scan_in[*]}]
+  set_output_delay -min 0 {*}$core_ports [get_ports {scan_out[*]}]
+} else {
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+}
 
 # Resets and PLL lock
 
