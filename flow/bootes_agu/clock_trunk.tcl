@@ -200,6 +200,8 @@ set ::trunk_centre [list $centre_x $centre_y]
 
 # bring the gated registers to the others
 source [file join [file dirname [info script]] gate_taps.tcl]
+# then the early leaves to the registers' mean
+source [file join [file dirname [info script]] leaf_balance.tcl]
 
 # clock arrival at the slices' registers against the top's registers
 proc trunk_gaps {} {
@@ -228,3 +230,79 @@ proc delay_trunk {name} {
   return [delay_loads $name [list [$last findITerm A]] $x [expr {$y - 10.0}]]
 }
 balance trunk trunk_gaps delay_top_tree delay_trunk
+
+# In shift mode scan_clk reaches the fabric clock's flops through their own
+# tree, which is short, and the core clock's through the trunk and its
+# delay buffers, so the fabric flops were clocked up to 290 ps earlier at SS
+# and every path from them into core flops missed hold by as much (top
+# run 14's sign-off, shift mode). The fabric tree is delayed from its clock
+# mux until its registers' mean arrival from the mux equals that of the
+# core registers from theirs. The clocks are asynchronous in functional
+# mode, where the fabric ports' budgets count from the new mean arrival.
+proc fab_gaps {} {
+  lassign [::clock_arrival::measure core_clk] name pins core_means
+  lassign [::clock_arrival::measure fab_clk] name pins fab_means
+  set core_mux [::clock_arrival::at_vertex [lindex [[get_pins u_core_clk_mux.u_mux/Y] vertices] 0] rise]
+  set fab_mux [::clock_arrival::at_vertex [lindex [[get_pins u_fab_clk_mux.u_mux/Y] vertices] 0] rise]
+  set gaps {}
+  dict for {corner core_mean} $core_means {
+    set core_tree [expr {$core_mean - [dict get $core_mux core_clk $corner]}]
+    set fab_tree [expr {[dict get $fab_means $corner] - [dict get $fab_mux fab_clk $corner]}]
+    puts [format "clock_trunk: %s core tree %.1f ps, fabric tree %.1f ps from their muxes" \
+      $corner [expr {$core_tree * 1e12}] [expr {$fab_tree * 1e12}]]
+    dict set gaps $corner [expr {$core_tree - $fab_tree}]
+  }
+  return $gaps
+}
+proc delay_fab_tree {name master} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_fab_clk_mux.u_mux]
+  set net [[$mux findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  lassign [$mux getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set saved $::trunk_delay_master
+  set ::trunk_delay_master [[ord::get_db] findMaster $master]
+  delay_loads $name $loads [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]
+  set ::trunk_delay_master $saved
+  return $name
+}
+# coarse steps with a delay cell while the gap is wide, then buffers as long
+# as the larger gap of the two corners shrinks
+set fab_count 0
+set fab_last_worst ""
+while { 1 } {
+  estimate_parasitics -placement
+  set gaps [fab_gaps]
+  set least [tcl::mathfunc::min {*}[dict values $gaps]]
+  set worst 0.0
+  dict for {corner gap} $gaps {
+    set worst [expr {max($worst, abs($gap))}]
+    puts [format "clock_trunk: fabric %s gap %.1f ps after %d delay cells" $corner [expr {$gap * 1e12}] $fab_count]
+  }
+  if { $fab_last_worst ne "" && $worst >= $fab_last_worst } {
+    remove_delay fab_delay_[expr {$fab_count - 1}]
+    incr fab_count -1
+    estimate_parasitics -placement
+    break
+  }
+  if { $least < 3e-12 } {
+    break
+  }
+  if { $fab_count >= 40 } {
+    error "clock_trunk: fabric tree not balanced after $fab_count delay cells"
+  }
+  set fab_last_worst $worst
+  if { $least > 60e-12 } {
+    delay_fab_tree fab_delay_$fab_count HB4xp67_ASAP7_75t_L
+  } else {
+    delay_fab_tree fab_delay_$fab_count BUFx6f_ASAP7_75t_L
+  }
+  incr fab_count
+}
+puts "clock_trunk: fabric tree balanced with $fab_count delay cells"

@@ -5,7 +5,19 @@
 # further down, 85 to 130 ps after the others at SS. Each gate is moved up
 # the tree by as many buffers as its registers are late. This is the
 # balancing that the tree builder leaves out here (clock_trunk.tcl).
+# A moved gate hangs on a tap of the upper net, a buffer beside the gate
+# whose input joins that net's driver's input, rather than on the net
+# itself: in top run 14, 73 loads on one upper net, some 62 um from its
+# buffer, gave the gates' clock pins a 0.54 ns slew at TT, and in top run
+# 15's first tree 60 loads (170 fF) on one net made an entry-queue row gate
+# 120 ps later than its neighbour at FF. A cap of 16 loads a net instead
+# left gated groups up to 177 ps late (its second tree).
 set block [ord::get_db_block]
+set ::gate_tap_reach [expr {[info exists ::env(GATE_TAP_REACH)] ? $::env(GATE_TAP_REACH) : 40.0}]
+set ::gate_tap_loads [expr {[info exists ::env(GATE_TAP_LOADS)] ? $::env(GATE_TAP_LOADS) : 12}]
+set ::gate_tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ::gate_tap_count 0
+set ::gate_taps [dict create]
 estimate_parasitics -placement
 
 # the slow corner's arrival of a clock pin
@@ -49,8 +61,41 @@ proc gate_groups {} {
   return $result
 }
 
-# Move each gate to the tree net whose arrival is earlier by its lateness.
-# Gates share the upper nets, so a second pass takes up what the first left.
+# A tap on an upper tree net near a gate: a buffer whose input joins the
+# input net of the net's own driver, so that its output switches about when
+# that net does. A tap takes up to GATE_TAP_LOADS gates within
+# GATE_TAP_REACH um of it.
+proc gate_tap {net gate_x gate_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [$net getName]
+  if { [dict exists $::gate_taps $name] } {
+    foreach tap [dict get $::gate_taps $name] {
+      set tap_net [[$tap findITerm Y] getNet]
+      lassign [$tap getLocation] tx ty
+      set reach [expr {(abs($tx - $gate_x) + abs($ty - $gate_y)) / double($dbu)}]
+      if { $reach <= $::gate_tap_reach && [llength [$tap_net getITerms]] <= $::gate_tap_loads } {
+        return $tap_net
+      }
+    }
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set input_net [[$driver findITerm A] getNet]
+  set tap_name gate_tap_$::gate_tap_count
+  incr ::gate_tap_count
+  set tap [odb::dbInst_create $block $::gate_tap_master $tap_name]
+  $tap setLocation $gate_x $gate_y
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $input_net
+  set tap_net [odb::dbNet_create $block clknet_$tap_name]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  dict lappend ::gate_taps $name $tap
+  return $tap_net
+}
+
+# Move each gate to a tap of the tree net whose arrival is earlier by its
+# lateness. A second pass takes up the gates whose lateness changed.
 proc move_gates {pass} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -65,6 +110,7 @@ proc move_gates {pass} {
     }
     set late [expr {$mean - $plain}]
     set clock_pin [[$block findInst $gate] findITerm CLK]
+    lassign [[$block findInst $gate] getLocation] gate_x gate_y
     set net [$clock_pin getNet]
     set start [slow_arrival [sta::find_pin $gate/CLK]]
     set best $net
@@ -75,10 +121,14 @@ proc move_gates {pass} {
         break
       }
       set inst [$driver getInst]
-      if { ![string match "clkbuf_*" [$inst getName]] } {
+      if { ![string match "clkbuf_*" [$inst getName]] && ![string match "gate_tap_*" [$inst getName]] } {
         break
       }
       set net [[$inst findITerm A] getNet]
+      set up [$net getFirstOutput]
+      if { $up eq "NULL" || ![string match "clkbuf_*" [[$up getInst] getName]] } {
+        break
+      }
       set arrival [slow_arrival [sta::find_pin [$inst getName]/A]]
       set error [expr {abs($late - ($start - $arrival))}]
       if { $error < $best_error } {
@@ -87,12 +137,13 @@ proc move_gates {pass} {
       }
     }
     if { $best ne [$clock_pin getNet] } {
+      set tap_net [gate_tap $best $gate_x $gate_y]
       $clock_pin disconnect
-      $clock_pin connect $best
+      $clock_pin connect $tap_net
       incr moved
     }
   }
-  puts "gate_taps: pass $pass moved $moved clock gates up the tree"
+  puts "gate_taps: pass $pass moved $moved clock gates up the tree, $::gate_tap_count taps"
 }
 move_gates 1
 move_gates 2
