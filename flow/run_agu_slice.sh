@@ -64,7 +64,7 @@ slice_rtl=$(awk '/^SLICE_RTL/ { on = 1; sub(/^SLICE_RTL *=/, "") } on { line = $
 synth_inputs=($(printf 'rtl/%s ' $slice_rtl) flow/sdc/agu_slice_*.sdc flow/agu_slice/config.mk)
 place_inputs=(flow/agu_slice/{plan,macros,pins,pdn,band_fence,post_global_place,fastroute}.tcl
               flow/common/{scan_swap,scan_stitch,scan_enable_repair,tapcell,pins,legalize,place_repair,report_timing,set_rc}.tcl)
-final_inputs=(flow/common/{pre_cts,post_cts,clock_leaf}.tcl flow/agu_slice/pre_global_route.tcl)
+final_inputs=(flow/common/{pre_cts,post_cts,clock_leaf,post_global_route}.tcl flow/agu_slice/pre_global_route.tcl)
 stamps_restore "$build"
 
 # A stage's stamp is kept even when a later stage fails or is stopped

@@ -115,10 +115,12 @@ export FASTROUTE_TCL       = $(SLICE_FLOW)/fastroute.tcl
 # to clear, so global routing goes on past them.
 export GLOBAL_ROUTE_ARGS   = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The memories have no layout in the kit, so their GDS cells stay empty.
-# Repair after global routing took the hold buffers off the slice inputs
-# for setup and put them back for hold, and the global router's incremental
-# pass after it had not ended after 20 minutes. Repair is left to the clock
-# tree step and the routed database's own step.
+# The flow's repair after global routing took the hold buffers off the slice
+# inputs for setup and put them back for hold, and the global router's
+# incremental pass after it had not ended after 20 minutes. It is left out,
+# and post_global_route.tcl repairs slew, setup without removing buffers,
+# and hold, each bounded.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(COMMON_FLOW)/post_global_route.tcl
 export GDS_ALLOW_EMPTY     = fakeram.*
 export SKIP_REPORT_METRICS = 1
