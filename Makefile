@@ -67,9 +67,11 @@ VIEW_SDC ?= flow/sdc/agu_slice_func.sdc
 slice-views:
 	$(ALONE) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SDC=$(VIEW_SDC) NUM_CORES=$(NUM_CORES) flow/run_agu_slice.sh views
 
+# The routed-database repair stage (flow/run_agu_slice.sh eco) did not
+# converge in routing on slice run I; repair after global routing
+# (flow/common/post_global_route.tcl) takes its place, so it is left out.
 slice-final:
 	$(ALONE) NUM_CORES=$(NUM_CORES) flow/run_agu_slice.sh finish
-	$(ALONE) NUM_CORES=$(NUM_CORES) flow/run_agu_slice.sh eco
 
 slice-views-final:
 	$(ALONE) VIEW_SOURCE=6_final NUM_CORES=$(NUM_CORES) flow/run_agu_slice.sh views

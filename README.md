@@ -183,7 +183,7 @@ Run everything from the repository root. Results go to `build/`.
 | `make mutants`, `make coverage` | `signoff run --only mutants` and `--only coverage` at the top level |
 | `make slice-gp`, `make slice-place` | `agu_slice` through global placement, and through placement and repair |
 | `make slice-views` | abstract LEF and timing views of the placed slice, one corner a session |
-| `make slice-final`, `make slice-views-final` | `agu_slice` to GDS with the routed-database repair stage, and its views from the routed database |
+| `make slice-final`, `make slice-views-final` | `agu_slice` to GDS, and its views from the routed database |
 | `make top-synth`, `make top-place`, `make top-final` | `bootes_agu` synthesis, placement and the run to GDS |
 | `make signoff` | both levels to GDS from a clean checkout, `signoff run` at both levels and `make checks` (hours, outside CI) |
 | `make checks` | the project's own checks on the routed databases, logged in `build/checks/` |
