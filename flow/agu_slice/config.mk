@@ -122,5 +122,12 @@ export GLOBAL_ROUTE_ARGS   = -congestion_iterations 15 -congestion_report_iter_s
 # and hold, each bounded.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(COMMON_FLOW)/post_global_route.tcl
+# Slice run K's input paths lost 55 ps of setup from global to detailed
+# routing (wr_data[236], two HB4xp67 hold buffers on a long wire), so repair
+# after global routing keeps 30 ps of setup in hand.
+export GRT_SETUP_MARGIN        = 30
+# Hold repair meets the earlier of each input's two modes' budgets
+# (agu_slice_func.sdc).
+export SLICE_SHIFT_REPAIR      = 1
 export GDS_ALLOW_EMPTY     = fakeram.*
 export SKIP_REPORT_METRICS = 1

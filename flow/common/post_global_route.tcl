@@ -10,12 +10,16 @@
 # hold -71 ps at FF. Here the same repairs run on the global route's
 # parasitics, one at a time and each bounded, and the changed nets are
 # routed again. Setup repair removes no buffer, so that it cannot undo the
-# tree step's hold buffers. GRT_REPAIR lists the steps: design, setup, hold.
+# tree step's hold buffers. GRT_REPAIR lists the steps: design, setup,
+# hold, ports. GRT_SETUP_MARGIN, where set, replaces SETUP_SLACK_MARGIN.
 
 source [file join [file dirname [info script]] legalize.tcl]
 
-set steps {design setup hold}
+set steps {design setup hold ports}
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+if { [info exists ::env(GRT_SETUP_MARGIN)] } {
+  set setup_margin $::env(GRT_SETUP_MARGIN)
+}
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 # Each hold move reroutes its nets globally, about 3 s a move at the top, so
 # the hold step ends after GRT_HOLD_ITERATIONS moves.
@@ -83,3 +87,85 @@ if { "hold" in $steps } {
   grt_legalize hold
   grt_report hold
 }
+
+# A port whose net meets logic with no buffer between, an input with a load
+# that is no buffer or inverter, or an output driven by a cell that is
+# neither, gets a buffer beside it (slice run K: ten configuration inputs, which sign-off's
+# electrical check lists). The clock ports are the tree's. This comes last:
+# buffers at 279 ports (inverters counted as logic, and before the hold
+# repair) left the slice's global routing overflowing at its pin edge
+# (GRT-0232, slice run L).
+proc grt_is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}]
+}
+proc grt_port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set name "port_buffer_[string map {[ _ ] {}} [$bterm getName]]"
+  set inst [odb::dbInst_create $block $master $name]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  $inst setLocation [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+if { "ports" in $steps } {
+  set block [ord::get_db_block]
+  set clock_nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_nets [get_full_name $source]
+    }
+  }
+  # inside the global router's incremental session, which must see the new
+  # nets created (a buffer made before it crashed its next update, slice run
+  # L's first global route)
+  global_route -start_incremental
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_nets } {
+      continue
+    }
+    if { [$bterm getIoType] eq "INPUT" } {
+      set logic {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && ![grt_is_buffer [$iterm getInst]] } {
+          lappend logic $iterm
+        }
+      }
+      if { ![llength $logic] } {
+        continue
+      }
+      set inst [grt_port_buffer $bterm]
+      set buffered_net [odb::dbNet_create $block "[$inst getName]_y"]
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $buffered_net
+      foreach iterm $logic {
+        $iterm disconnect
+        $iterm connect $buffered_net
+      }
+      incr buffered
+    } elseif { [$bterm getIoType] eq "OUTPUT" } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || [grt_is_buffer [$driver getInst]] } {
+        continue
+      }
+      set inst [grt_port_buffer $bterm]
+      set port_net [odb::dbNet_create $block "[$inst getName]_y"]
+      $bterm disconnect
+      $bterm connect $port_net
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $port_net
+      incr buffered
+    }
+  }
+  puts "post_grt: $buffered ports buffered"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_ports.rpt
+  check_placement -verbose
+  grt_report ports
+}
+

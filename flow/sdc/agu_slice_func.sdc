@@ -49,8 +49,19 @@ set_load 5 [all_outputs]
 # the period and negative before the edge. The second is the -max.
 set outside [at_mean_arrival core_clk]
 
+# The implementation flow's repair reads these constraints with
+# SLICE_SHIFT_REPAIR set: each input's earliest change is then the earlier
+# of the two modes', so that hold repair also meets shift mode, whose
+# inputs change from the edge on (agu_slice_shift.sdc; slice run K missed
+# hold at rst_n by 68 ps in shift mode alone). The timing view and sign-off
+# keep the functional budgets.
+set shift_repair [expr {!$timing_view && [info exists ::env(SLICE_SHIFT_REPAIR)] && $::env(SLICE_SHIFT_REPAIR)}]
+
 proc constrain_inputs {ports early late} {
-  upvar outside outside period period
+  upvar outside outside period period shift_repair shift_repair
+  if { $shift_repair } {
+    set early [expr {min($early, 0)}]
+  }
   set_input_delay {*}$outside -max [expr {$late / 100.0 * $period}] [get_ports $ports]
   set_input_delay {*}$outside -min [expr {$early / 100.0 * $period}] [get_ports $ports]
 }
