@@ -657,7 +657,12 @@ held low. ``scan_mode`` is static. Scan capture is not timed as a mode.
 There are 16 scan chains, three in each slice (chains 3s to 3s+2 in slice s)
 and four in the top (chains 12 to 15). Each chain holds under about 1,500
 flops, and no chain ends on a synchronizer's first stage. The chains are
-stitched after placement, and the RTL ties ``scan_out`` low.
+stitched after placement, and the RTL ties ``scan_out`` low. A buffer stands
+between each scan port and its chain. In the top, the ``fab_clk`` flops end
+their chain, so that a chain passes from the core tree into the fabric tree
+once and never back, and the fabric tree is delayed after its clock mux to
+the core tree's depth, so that ``scan_clk`` reaches both domains' flops
+about together while shifting.
 
 Floorplan
 =========
@@ -744,7 +749,10 @@ pins sit at the same place on each pin edge, mirrored, and the trunk reaches
 them at equal length. Each slice builds its own tree, and the top balances its
 register groups to the slice insertion delay given by the slice's timing
 view. The SRAM clock pins join the register tree of their slice, not a
-separate macro tree.
+separate macro tree. In the top, a clock gate whose registers are late is
+moved up the tree onto a tap buffer beside it, and leaves whose registers
+are early get delay buffers ahead of them, so that the core registers fall
+inside the port skew window around their mean.
 
 Power
 =====

@@ -226,3 +226,30 @@ last column.
      - 0 after 8 iterations; sign-off DRC and LVS pass
      - 9,291 of cells
      - ``top-route.rst``
+   * - slice K (repair after global routing)
+     - final, whole sign-off run
+     - -44.6 (sign-off, SS func)
+     - n/a
+     - -68.0 in shift at SS; functional hold passes
+     - 0
+     - 0 after 17 iterations; sign-off DRC and LVS pass
+     - n/a
+     - ``slice-route.rst``
+   * - slice L (shift budgets, port buffers)
+     - detailed route, no views or sign-off yet
+     - +6.5 at global route
+     - n/a
+     - +13.9 at global route
+     - 0
+     - 0 after 36 iterations
+     - n/a
+     - ``slice-route.rst``
+   * - top 15 (clock balance, scan order, repair after global routing)
+     - final, whole sign-off run
+     - -21.8 (sign-off, SS func)
+     - n/a
+     - -5.0 (FF func); -57.9 in shift at FF
+     - 0
+     - 0 after 6 iterations; sign-off LVS passes, DRC 79 M7.W.2
+     - n/a
+     - ``top-route.rst``

@@ -241,3 +241,74 @@ I's layout. Run I's results were left untouched (the stage writes them only
 at its end). The slice's sign-off stays as recorded in ``runs/signoff.csv``.
 The stage now writes the marker report after each iteration
 (``-drc_report_iter_step 1``); it has not run since.
+
+Run K: repair after global routing
+==================================
+
+Run K (flow of commits a88acef to 2a9ff88; built in ``build/agu_slice_k``,
+now ``build/agu_slice``) is the first slice run with the repair after global
+routing of ``flow/common/post_global_route.tcl`` and a buffer at each scan
+port. Its first global route repaired slew with ``scan_mode`` still held
+constant, which left the scan-mode inverter to the memory enables at 0.83 ns::
+
+  _24379_/B                             320.00  829.67 -509.67 (VIOLATED)
+
+That route was stopped in detailed routing, ``scan_mode`` freed for the
+slew repair, and the stage run again from the tree's database::
+
+  post_grt: before 558 slew and capacitance violations   (setup +23.9, hold -4.9 ps)
+  post_grt: design 0 slew and capacitance violations     (hold -7.9 ps)
+  post_grt: setup: no setup violations found
+  post_grt: hold: setup +10.5 ps, hold +10.4 ps (151 endpoints, 163 buffers)
+
+The tree step inserted 4,252 hold buffers (4,036 endpoints, most on the
+memories' inputs). Detailed routing reached no violation in 17 iterations (11,845, 3,273,
+2,994, 901, 423, 290, 220, 188, 172, 150, 69, 60, 21, 18, 17, 17, 0), 30
+minutes on 4 threads. Views from the routed database: the LEF is identical to run I's,
+and the insertion delays are 251.1, 194.2 and 162.1 ps at SS, TT and FF
+(run I: 253.3, 196.6, 164.5).
+
+Sign-off, ``signoff run signoff/agu_slice.toml -j 4 --record`` (10 min)::
+
+  SIGNOFF OPEN agu_slice (not signed off): 24 passed; open: slack, clocks, electrical
+
+* electrical: 7 pins over 0.32 ns at SS (worst ``_14147_/C`` 0.356 ns;
+  run I: 409, worst 0.910 ns); ten inputs meet logic with no buffer
+  (``cfg_bias[0..3]``, ``cfg_inject[0]`` and five more).
+* slack: setup -44.6 ps at SS at ``wr_data[236]`` to
+  ``u_write.write_data[236]`` (4 endpoints): two HB4xp67 hold buffers drive
+  the long wire from the port (0.17 and 0.26 ns), which detailed routing
+  made 55 ps slower than the global route's estimate; shift-mode hold
+  -68.0 ps at SS at ``rst_n`` to ``reset_n`` (8 to 9 endpoints), which the
+  flow does not time (functional minimum 10% of the period, shift 0).
+  Functional hold passes at every corner (run I: -22.1 ps at FF).
+* clocks: clock slew 82.9 ps at TT at ``u_scale_queue.write_pointer[2]``,
+  7 of 4,475 pins over 60 ps (run I: 62.2 ps at one pin).
+
+IR, DRC, LVS, equivalence, gate-level simulation, crossings and the rest
+pass as on run I.
+
+Run L: shift-mode input budgets and port buffers
+================================================
+
+Run L (flow of commit 89c1f40, ``build/agu_slice_l``) adds the shift-mode
+input budgets to the flow's hold repair, 30 ps of setup in hand after
+global routing, and a buffer at any port still meeting logic. Two earlier
+tries of its global-route stage failed and were taken out:
+
+* port buffers made before the router's incremental session: SIGSEGV in
+  ``grt::GlobalRouter::addDirtyNet`` at the next legalization;
+* port buffers inside the session but ahead of the hold repair, with
+  inverters counted as logic: 279 buffers at the pin edge, then
+  ``[ERROR GRT-0232] Routing congestion too high`` after 16 minutes.
+
+With the step last and inverters counted as buffers::
+
+  post_grt: before: setup +23.4 ps, hold -3.3 ps, 558 slew and capacitance violations
+  post_grt: setup: setup +31.6 ps (3 endpoints repaired against the 30 ps margin)
+  post_grt: hold: setup +6.5 ps, hold +13.9 ps (133 endpoints)
+  post_grt: 1 ports buffered
+
+Detailed routing reached no violation in 36 iterations, 41 minutes on 4
+threads; wire length 337,849 um. Run L has no views and no sign-off run
+yet, so the top and the records keep slice run K.

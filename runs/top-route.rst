@@ -466,3 +466,126 @@ ps at SS shift; clock skew 96.1 ps at SS and 82.7 ps at FF against 46.9;
 port budgets with the same four groups over (reset input 82%); IR split as
 on run 13 (3.20% top, 4.23% in all); scan shift, SLVT share, weight bus,
 four-state, gather latency and the top floorplan check pass.
+
+Run 15: clock balance, scan order and repair after global routing
+=================================================================
+
+Run 15 (flow of commits a88acef to 2a9ff88, build ``build/bootes_agu_15``)
+starts from synthesis, since the functional constraints changed, and takes
+the second M7 strap over the slices (commit 8ee7a03)::
+
+  Supply over the slices: 122 M7 straps of 1.5 um
+
+Scan. The stitch now puts the fabric clock's flops at the tails of their
+chains and a buffer at each scan port::
+
+  scan stitch: 78 flops clocked from u_fab_clk_mux.u_mux
+  scan stitch: 10919 flops clocked from u_core_clk_mux.u_mux
+  scan stitch: chain 12 with 2750 flops in 42 bands, the last 78 on other clock trees
+
+Tree. Three tries of the tree step, each judged on its log:
+
+1. Gates moved up the tree only to nets whose buffer lay within 40 um. At
+   global route, one entry-queue row gate on a 60-load upper net
+   (``clkbuf_2_1_0_net918``, 170 fF) switched 120 ps after its neighbour at
+   FF, and hold was -74.5 ps (538 scan inputs inside ``u_gather``, 258
+   ``wt_in`` inputs, 164 data inputs).
+2. With at most 16 loads a net as well, gates stayed down and gated groups
+   ran up to 177 ps late; the core registers spread from 530 to 661 ps at
+   SS. Stopped in the tree step.
+3. A moved gate now hangs on a tap buffer beside it whose input joins the
+   upper net's driver's input (``flow/bootes_agu/gate_taps.tcl``), and the
+   early leaves get delay buffers (``flow/bootes_agu/leaf_balance.tcl``)::
+
+     gate_taps: pass 1 moved 112 clock gates up the tree, 13 taps
+     gate_taps: gated groups from -45.7 to 16.7 ps after the ungated registers at SS
+     leaf_balance: registers mean 381.0 ps at SS, groups from 367.8 to 410.4 ps, 430 delay buffers in all
+     clock_trunk: trunk balanced with 12 delay buffers
+     clock_trunk: fabric tree balanced with 8 delay cells
+     post_cts: core_clk slow registers 10921, clock arrival min 535.4 p10 544.9 mean 555.3 p90 567.6 max 584.8 ps
+     post_cts: fab_clk slow registers 80, clock arrival min 530.2 p10 530.7 mean 531.8 p90 532.7 max 534.7 ps
+
+   Run 14's tree: gated groups -17.1 to +59.9 ps, core registers 471.9 to
+   600.3 ps (mean 540.9), fabric registers at 128.7 ps, 290 ps ahead of the
+   core registers in shift mode. The fabric tree now has 8 HB4xp67 delay
+   cells after its mux (gap to the core tree -5.7 ps at SS, +21.8 ps at FF).
+
+Global route and its repair (``flow/common/post_global_route.tcl``; worst of
+SS and FF with global-route parasitics)::
+
+  post_grt: before: setup -58.5 ps, hold -16.0 ps, 121 slew and capacitance violations
+  post_grt: design: 0 slew and capacitance violations (scan_mode freed)
+  post_grt: setup: setup +5.2 ps (60 endpoints repaired)
+  post_grt: hold: setup +2.4 ps, hold -3.8 ps (634 endpoints, 285 buffers)
+
+Global routing ended without overflow (962,632 um); the stage took 7 min 46 s.
+Before the repair, the first try's global route had setup -117.1 ps and
+hold -74.5 ps. The ``ports`` step of the repair (a buffer at any port still
+meeting logic) was added after this run's global route.
+
+Detailed routing of run 15 on 8 threads reached no violation in six
+iterations and 1 h 45 min (run 14: eight and 1 h 55 min)::
+
+  [INFO DRT-0199]   Number of violations = 35915.
+  [INFO DRT-0199]   Number of violations = 8326.
+  [INFO DRT-0199]   Number of violations = 7606.
+  [INFO DRT-0199]   Number of violations = 494.
+  [INFO DRT-0199]   Number of violations = 23.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Wire length 844,658 um, 723,091 vias. Fill, final report and the GDS
+merge followed. The merge took the slice GDS of slice run K, which replaced
+slice run I in ``build/agu_slice`` while run 15 was routing: both runs have
+the same abstract (the LEF files are equal), but run 15's synthesis,
+placement and tree read slice run I's timing views and insertion delay
+(253.3 ps at SS against run K's 251.1). ``runs/pictures/bootes_agu_route.png``
+is now run 15's layout. The run script was edited while the run was going,
+which left bash printing parts of the edited file after make had ended; the
+flow's results are complete.
+
+Sign-off of run 15
+==================
+
+``signoff run signoff/bootes_agu.toml -j 10 --record`` on run 15's final
+database (slice run K's views and GDS)::
+
+  SIGNOFF FAIL bootes_agu (not signed off): 23 passed; failed: drc; open: ir, slack, clocks, electrical, levels
+
+* drc: ``rule/M7.W.2: 79 of 'Max. horizontal width of M7 : 640nm'``, on the
+  1.5 um second straps over the slices (commit 8ee7a03). The scratch
+  floorplan's ``check_power_grid`` had passed them; the deck had not been
+  run on them before this run.
+* ir: VDD 2.82% (19.7 mV at ``u_slice2``), VSS 3.72% (26.1 mV at ``u_pll``)
+  against 2% (run 14: 4.82% and 3.89%).
+* slack: setup -21.8 ps at SS at 41 ``tile_data`` outputs
+  (``u_gather.u_tile_out.head_slot[3]``) and -10.9 ps at 5 write-data paths
+  into ``u_slice3``; hold -5.0 ps at FF at 25 ``noc_wr_data`` inputs;
+  shift-mode hold -29.3 ps at SS, -46.4 ps at TT and -57.9 ps at FF (44
+  endpoints, ``u_reg_crossing.req_q`` into ``u_req_sync.meta`` and
+  ``acc_wdata`` into ``u_core_regs`` data inputs). Run 14: -110.2, -71.1
+  and -473.7 ps.
+* clocks: port skew now passes at every corner; clock slew 122.0 ps at TT at
+  78 entry-queue row register pins (run 14: 92.8 ps at 47).
+* electrical: 150 pins over 0.32 ns at SS (worst ``place17355/Y`` 0.610 ns)
+  and 21 to 22 pins over their capacitance limit, on placement buffers;
+  run 14: 278 slew pins. Port buffers pass.
+* levels: slice run K's run is OPEN.
+
+The project's checks (``make -k checks`` on slice run K and top run 15; the
+flat timing run again after the sign-off folders were renamed, since its
+first run read run 14's netlists): IR split 0.86% slice, 1.87% top, 2.73%
+in all, VDDPLL 0.93% (passes; run 14 failed at 3.20% top); clock skew 57.4
+ps at SS, 41.9 ps at FF against 46.9 (run 14: 96.1 and 82.7); flat timing
+setup -339.7 ps at SS func on a ``fab_clk`` to ``core_clk`` crossing
+(``u_reg_crossing.acc_index[0]`` to ``rdata[2]``), hold -2.4 ps at FF func
+and -57.9 ps at FF shift; port budgets fail on the reset input (69% against
+65%); scan shift through all 16 chains, four-state, gather latency, SLVT
+share, weight bus and the top floorplan check pass; the slice floorplan
+check fails on utilization (63.1%). Why the flat run finds the crossing
+that sign-off's run does not was not examined; the fabric tree's 8 delay
+cells are new in this run.
+
+A repair stage on the top's routed database, ``flow/run_bootes_agu.sh eco``
+(``flow/common/eco_repair.tcl`` with ``ECO_REROUTE=changed``: only the nets
+whose pins changed lose their wires and are routed again), is written for
+the last misses of run 15 and has not run.

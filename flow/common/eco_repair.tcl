@@ -96,6 +96,17 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
+# 5 needs the global router's incremental session open before any change
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
+if { $reroute ni {all changed} } {
+  error "eco: ECO_REROUTE is all or changed, not $reroute"
+}
+if { $reroute eq "changed" } {
+  source $::env(FASTROUTE_TCL)
+  source_step_tcl PRE GLOBAL_ROUTE
+  global_route -start_incremental
+}
+
 # 2. Output ports that a flop drives directly, as the stitched scan chains
 # leave scan_out, get a buffer beside the port.
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
@@ -213,24 +224,39 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# 5. Take every signal wire off and route again with the flow's settings.
+# 5. Take the signal wires off and route again with the flow's settings:
+# every net (ECO_REROUTE all, the default), or only the nets whose pins
+# changed or moved (ECO_REROUTE changed), for a repair of a few cells on a
+# large routed block. On slice run J the second left the router at 2,789
+# violations after 958 changed nets; the first took 33 iterations there.
 set rerouted 0
+set changed_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
   set name [$net getName]
-  if { ![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net] } {
+  set changed [expr {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]}]
+  if { $changed } {
     incr rerouted
+    lappend changed_nets $net
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+  if { $reroute eq "all" || $changed } {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-eco_say "$rerouted nets changed by the repair; every signal net routed again"
-source_step_tcl PRE GLOBAL_ROUTE
-global_route -congestion_report_file $report_dir/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+eco_say "$rerouted nets changed by the repair; routed again: $reroute"
+if { $reroute eq "all" } {
+  source_step_tcl PRE GLOBAL_ROUTE
+  global_route -congestion_report_file $report_dir/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+  # the untouched nets keep their wires; the changed nets get guides from
+  # the incremental session opened before the repair
+  global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+}
 # Slice run I's route from nothing needed 33 iterations; on slice run J one
 # marker stood from the 22nd iteration on, and the router's iterations past
 # the 40th took 8 minutes each. Routing therefore ends after 36 iterations,

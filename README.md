@@ -20,106 +20,99 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**. Both levels go from RTL to routed GDS and
-through whole sign-off runs. `agu_slice` (slice run I) leaves three checks
-open: slack, clocks and electrical. `bootes_agu` (top run 14) routes with no
-violation and passes 20 checks, DRC, LVS, equivalence, the gate-level bench
-and power among them; it leaves IR drop, slack, clocks, electrical and the
-levels check open. The RTL is frozen at commit 678b9b1; a later RTL change
-needs a reason from a report, a review or a failing test, recorded in
-`runs/`. The figures come from the RTL of commit 678b9b1 and the runs that
-each row names (`runs/runs.rst`): slice run I (flow of commit 5313755)
-judged against the constraints of commit ae2287f, and top run 14 (flow of
-commit 17cacb1) judged by the sign-off configuration of commit 8ee7a03.
-The later flow change of commit 8ee7a03 (a second M7 strap over the slices)
-has not been in a run.
+through whole sign-off runs. `agu_slice` (slice run K) leaves three checks
+open: slack, clocks and electrical. `bootes_agu` (top run 15) routes with no
+router marker and passes 23 checks, LVS, equivalence, the gate-level bench,
+crossings and power among them; sign-off's DRC fails on 79 M7 width
+markers of the second M7 straps over the slices, and IR drop, slack,
+clocks, electrical and the levels check are open. The RTL is frozen at
+commit 678b9b1; a later RTL change needs a reason from a report, a review
+or a failing test, recorded in `runs/`. The figures come from the RTL of
+commit 678b9b1 and the runs that each row names (`runs/runs.rst`): slice
+run K and top run 15 (flow of commits a88acef to 2a9ff88), judged by the
+sign-off configuration of commit 8ee7a03. Top run 15 read slice run I's
+timing views up to routing and was merged with slice run K's GDS (the two
+slice abstracts are equal; `runs/top-route.rst`). Slice run L (commit
+89c1f40) has routed but has no sign-off run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.632 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
 | Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL |
-| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 14 |
+| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 15 |
 | Mutants | 85% of all, 70% in control | 96.7%, 100% | `make mutants` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
-| Top balanced to the slices | gap as small as buffers allow | +1.3 ps at SS, +8.9 ps at FF after 10 trunk delay buffers | top run 14, `runs/top-route.rst` |
-| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 96.1 ps at SS, 82.7 ps at FF | `scripts/clock_skew.tcl`, slice run I, top run 14 |
-| SLVT share | at most 35% of cells | 14.43% slice, 12.63% top, 13.71% design | `scripts/slvt_share.tcl`, slice run I, top run 14 |
-| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 1.03% slice, 3.20% top, 4.23% in all (sign-off's own analysis of the top: 4.82%) | `scripts/ir_split.sh`, slice run I, top run 14 |
+| Top balanced to the slices | gap as small as buffers allow | 12 trunk delay buffers; fabric tree 8 delay cells behind the core tree's depth (-5.7 ps at SS, +21.8 ps at FF) | top run 15, `runs/top-route.rst` |
+| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 57.4 ps at SS, 41.9 ps at FF | `scripts/clock_skew.tcl`, slice run K, top run 15 |
+| SLVT share | at most 35% of cells | 14.14% slice, 12.75% top, 13.59% design | `scripts/slvt_share.tcl`, slice run K, top run 15 |
+| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.86% slice, 1.87% top, 2.73% in all (sign-off's own analysis of the top: 2.82%, VSS 3.72%) | `scripts/ir_split.sh`, slice run K, top run 15 |
 | Static IR drop, VDDPLL | 2% | 0.93% | same |
-| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -110.2 ps at SS func; hold -71.1 ps at FF func, -473.7 ps at SS shift | `scripts/flat_timing.sh`, slice run I, top run 14 |
-| Slice global route | no overflow | 0 | slice run I |
-| Slice detailed route | no violation | 0 after 33 iterations | slice run I, `runs/slice-route.rst` |
-| Top global route | no overflow | 0 (960,452 um) | top run 14 |
-| Top detailed route | no violation | 0 after 8 iterations (840,477 um) | top run 14, `runs/top-route.rst` |
-| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,743 | `scripts/scan_shift_sim.sh`, slice run I, top run 14 |
-| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 passed, open electrical, slack, clocks | slice run I, `signoff run signoff/agu_slice.toml` |
-| Slice setup, worst of SS, TT, FF | WNS at least 0 | -12.0 ps at SS (9 endpoints inside the slice) | same |
-| Slice hold, worst corner | at least 0 | -22.1 ps at FF (190 endpoints, slice inputs), -6.9 ps at TT | same |
-| Slice slew | at most 0.32 ns | 409 pins over at SS, worst 0.910 ns | same |
-| Slice clock skew, port skew | port registers within 46.9 ps | skew 34.9 ps, port skew 19.0 ps; clock slew 62.2 ps at one pin (limit 60) | same |
-| Slice static IR drop, VDD | 1% | 0.44% (3.1 mV) | same |
-| Slice DRC, LVS | no violation | 0 router violations, 0 DRC beyond the stock markers, LVS passes | same |
-| Slice utilization | 53% +- 3 | 53% placed, 62.2% routed | `scripts/check_floorplan_slice.tcl`, slice run I |
+| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -339.7 ps at SS func (a `fab_clk` to `core_clk` crossing, `u_reg_crossing.acc_index[0]` to `rdata[2]`; sign-off's own run of the top does not list it); hold -2.4 ps at FF func, -57.9 ps at FF shift | `scripts/flat_timing.sh`, slice run K, top run 15 |
+| Slice global route | no overflow | 0 | slice run K |
+| Slice detailed route | no violation | 0 after 17 iterations | slice run K, `runs/slice-route.rst` |
+| Top global route | no overflow | 0 (962,632 um) | top run 15 |
+| Top detailed route | no violation | 0 after 6 iterations (844,658 um) | top run 15, `runs/top-route.rst` |
+| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run K, top run 15 |
+| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 passed, open electrical, slack, clocks | slice run K, `signoff run signoff/agu_slice.toml` |
+| Slice setup, worst of SS, TT, FF | WNS at least 0 | -44.6 ps at SS (4 endpoints, `wr_data` inputs) | same |
+| Slice hold, worst corner | at least 0 | functional passes; shift -68.0 ps at SS (`rst_n`) | same |
+| Slice slew | at most 0.32 ns | 7 pins over at SS, worst 0.356 ns; ten inputs without a buffer | same |
+| Slice clock skew, port skew | port registers within 46.9 ps; clock slew at most 60 ps | skew and port skew pass; clock slew 82.9 ps at TT at 7 pins | same |
+| Slice static IR drop, VDD | 1% | passes | same |
+| Slice DRC, LVS | no violation | 0 router violations, DRC and LVS pass | same |
+| Slice utilization | 53% +- 3 | 63.1% routed | `scripts/check_floorplan_slice.tcl`, slice run K |
 | Slice pin channels | at most 10 um | 7.49 um | same |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL only on 4 pending rows that now pass (gatesim, equiv, rtl, power); 20 passed; open ir, slack, clocks, electrical, levels | top run 14, `signoff run signoff/bootes_agu.toml` |
-| Top DRC, LVS | no violation | 0 DRC beyond the stock markers, LVS passes | same |
-| Top setup, worst corner | WNS at least 0 | -110.2 ps at SS func (49 endpoints) | same |
-| Top hold, worst corner | at least 0 | -71.1 ps at FF func; -473.7 ps at SS in shift | same |
-| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | 81.2 ps at SS; 92.8 ps at TT at 47 pins | same |
-| Top slew | at most 0.32 ns | 278 pins over at SS, worst 0.688 ns | same |
-| Gate-level bench on the top's final netlist | every run passes | 9 of 9 (top run 13, with core_clk_out on a fab_clk leaf: 0 of 9) | same |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; failed drc; open ir, slack, clocks, electrical, levels | top run 15, `signoff run signoff/bootes_agu.toml` |
+| Top DRC, LVS | no violation | 79 M7.W.2 markers (1.5 um M7 straps over the slices; limit 0.64 um); LVS passes | same |
+| Top setup, worst corner | WNS at least 0 | -21.8 ps at SS func (41 `tile_data` outputs), -10.9 ps inside (5) | same |
+| Top hold, worst corner | at least 0 | -5.0 ps at FF func (25 `noc_wr_data` inputs); -57.9 ps at FF in shift (44) | same |
+| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew passes; clock slew 122.0 ps at TT at 78 entry queue row pins | same |
+| Top slew | at most 0.32 ns | 150 pins over at SS, worst 0.610 ns; 21 pins over capacitance | same |
+| Gate-level bench on the top's final netlist | every run passes | all pass | same |
 
 ### Open
 
 The full list, with figures, is `signoff/pending`.
 
-- Top run 13's tree step hung `core_clk_out`'s port buffer on a `fab_clk`
-  leaf, which the sign-off's equivalence check and every gate-level bench
-  run found. The tree step now keeps each such pin on a leaf of its own
-  clock (commit 17cacb1), and top run 14 passes those checks.
-- The slice's whole sign-off run leaves three checks open. Slew: 409 pins
-  over 0.32 ns at SS, the worst on the inverter from `scan_mode` to the
-  memories' chip enables, and the three `scan_out` ports without a buffer.
-  Slack: hold -22.1 ps at FF on slice inputs, since the derived budgets'
-  minimums are negative, and setup -12.0 ps at SS inside the slice. Clocks:
-  one clock pin at 62.2 ps of slew against 60.
-- The routed-database repair stage (`flow/run_agu_slice.sh eco`), run on
-  slice run I, still had 144 routing violations after 24 iterations at one
-  thread's pace and was stopped; the slice stays on run I. Slice run J
-  (derived budgets from synthesis) routed with one marker left.
-- The top (run 14) misses setup by 110.2 ps at SS (`u_write_path.claim_valid`
-  to the write data), hold by 71.1 ps at FF (entry queue row words) and by
-  474 ps at SS in shift mode, where a chain steps from the AHB slave's
-  `fab_clk` flops to the weight station's `core_clk` flops, which see the
-  clock later through the core tree's trunk (putting each chain's
-  `fab_clk` flops at its tail is the planned fix, not yet made); its port registers spread 81.2 ps around
-  their mean against 46.9, 47 clock pins exceed 60 ps of slew and 278 pins
-  0.32 ns.
-- The top grid drops 3.20% of VDD against its 2% share (4.23% in all) by
-  `scripts/ir_split.sh`, and the sign-off's own analysis of the whole top
-  gives 4.82% of VDD and 3.89% of VSS; the slice's own share measures 1.03%
-  against 1%. A probe that adds a 1.5 um M7 strap per net and pitch over
-  the slices brings the top to 1.97% and the
-  sum to 2.87% (`runs/top-route.rst`); the floorplan draws it since
-  commit 8ee7a03, and no placed or routed run has used it yet.
-- Port budgets derived again from both routed levels exceed the slice's
-  budget in four groups (the reset input takes 82% at the top on run 14
-  against 65%);
-  the committed budgets (`doc/budgets.rst`) are still the estimates from the
-  tree databases.
-- Clock skew across both levels: slice-boundary registers lie up to 96.1 ps
-  from their mean at SS against the 46.9 ps window.
-- The routed slice fills 62.2% of its rows against the plan's 53%.
-- Minimum input delays of zero at the top's ports make hold repair put
-  HB4xp67 cells on inputs, and `tok_data` inputs still miss hold by 17.5 ps
-  at SS.
-- The top's tree builder runs without its own latency balancing, which
-  crashes on the mux-driven root; the trunk and the clock gate taps balance
-  the tree instead.
-- The top holds about 10,900 flops, so its four scan chains carry 2,743
+- Top DRC: the second M7 strap over the slices is drawn 1.5 um wide, and
+  the deck allows 0.64 um (79 M7.W.2 markers in top run 15). Straps of
+  0.544 um gave 2.50% of VDD in all by the probe; not yet in a run.
+- Top IR: sign-off's analysis gives VDD 2.82% and VSS 3.72% (at the PLL)
+  against 2%; `scripts/ir_split.sh` gives 1.87% for the top grid and 2.73%
+  in all, within the shares.
+- Top slack: setup -21.8 ps at SS at 41 `tile_data` outputs and -10.9 ps at
+  5 write-data paths into a slice; hold -5.0 ps at FF at 25 `noc_wr_data`
+  inputs; shift-mode hold -57.9 ps at FF at 44 endpoints of the register
+  crossing (top run 14: setup -110.2, hold -71.1 and -473.7 ps).
+- Top clocks: 78 entry-queue row register clock pins over 60 ps of slew at
+  TT (122.0 ps); port skew now passes.
+- Top electrical: 150 pins over 0.32 ns at SS and 21 over their
+  capacitance limit, on placement buffers (`place17355`, `place17473`).
+- Flat timing: setup -339.7 ps at SS on a `fab_clk` to `core_clk`
+  crossing, where the fabric tree now carries 8 delay cells; not examined.
+- Slice (run K): setup -44.6 ps at SS at four `wr_data` inputs, shift-mode
+  hold -68.0 ps at `rst_n`, clock slew 82.9 ps at 7 pins, 7 slew pins and
+  ten inputs without a buffer. Slice run L (shift budgets in the flow's
+  repair, port buffers) has routed with no violation but has no views and
+  no sign-off run yet.
+- A repair stage on the top's routed database (`flow/run_bootes_agu.sh
+  eco`, rerouting only the changed nets) is written and has not run.
+- Port budgets derived again from both routed levels: the reset input
+  takes 69% of the period at the top against the slice's 65%; the
+  committed budgets are the tree-database estimates.
+- Clock skew across both levels: slice-boundary registers up to 57.4 ps
+  from their mean at SS against 46.9.
+- The routed slice fills 63.1% of its rows against the plan's 53%; the
+  tree step's hold buffers on the memory inputs (about 4,250) make most of
+  the growth.
+- The top holds about 10,900 flops, so its four scan chains carry 2,750
   flops each against the target of about 1,500; sixteen chains of about
   1,500 cannot hold the design's 28,800 flops.
+- The top's tree builder runs without its own latency balancing, which
+  crashes on the mux-driven root; gate taps, leaf delays and the trunk
+  balance the tree instead.
 - Mutant 27 (fabric clock mux select held in functional position) survives:
   the specification gives the fabric domain no effect at the ports in scan
   mode.
@@ -143,11 +136,17 @@ The full list, with figures, is `signoff/pending`.
   sign-off run passes every check but electrical, slack and clocks (DRC,
   LVS, antennas, drop, equivalence, gate-level simulation, crossings and
   power among them).
-- `bootes_agu` routed with no violation and streamed to GDS with the slices'
-  GDS (top run 14); its whole sign-off run passes 20 checks: placement,
-  macros, grid, routing, DRC, LVS, corners, parasitics, the constraint
-  checks, equivalence, the gate-level bench, power, structure, crossings,
-  bench, coverage and mutants among them.
+- `bootes_agu` routed with no router marker and streamed to GDS with the
+  slices' GDS (top run 15); its whole sign-off run passes 23 checks:
+  placement, macros, grid, routing, LVS, corners, parasitics, the
+  constraint checks, equivalence, the gate-level bench, power, structure,
+  crossings, bench, coverage and mutants among them. Its port skew passes
+  (gate taps and leaf balance), and shift-mode hold from the fabric flops
+  into core flops is within 58 ps (fabric flops at chain tails, fabric
+  tree balanced to the core tree).
+- Repair after global routing at both levels
+  (`flow/common/post_global_route.tcl`), with `scan_mode` freed for the
+  slew repair.
 - The top's clock-domain crossings stand in `signoff/bootes_agu.toml` with
   their schemes (two-stage synchronisers, reset synchronisers, data
   qualified by the register crossing's synchronised request and
@@ -155,7 +154,7 @@ The full list, with figures, is `signoff/pending`.
   its tied and unread ports under `[[allow]]` with the interface's reasons.
 - The project's own checks on both routed levels: four-state simulation (no
   control output unknown after reset), gather latency, scan shift through
-  all 16 chains, SLVT share, weight bus and the top floorplan check pass,
+  all 16 chains, SLVT share, weight bus, the IR split and the top floorplan check pass,
   each seen to fail on its bad input in `tests/cases/` (the top floorplan
   check on a copy of top run 13 with one slice moved by 5.4 um).
 
