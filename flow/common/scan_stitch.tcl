@@ -245,3 +245,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   puts "scan stitch: chain $bit with [llength $keyed] flops in $bands bands, the last $chain_tails on other clock trees"
 }
+
+# the port buffers' supply pins, which the placed-database check found open
+# until a later stage connected them
+if { [info exists ::env(SCAN_PORT_BUFFER)] } {
+  global_connect
+}
