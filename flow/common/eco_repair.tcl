@@ -127,12 +127,19 @@ foreach bterm [$block getBTerms] {
   if { ![$driver_master isSequential] } {
     continue
   }
+  # The port keeps its net, which bears its name, and the flop and any
+  # other loads move to a new one: moving the port instead leaves a net
+  # named as the port inside the block, and the written netlist then drives
+  # the port twice (top run 16, post_global_route.tcl's ports step).
   set name "eco_port_buf_[string map {[ _ ] _} [$bterm getName]]"
   set inst [odb::dbInst_create $block $buffer_master $name]
-  set port_net [odb::dbNet_create $block "eco_port_net_[string map {[ _ ] _} [$bterm getName]]"]
-  $bterm connect $port_net
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $port_net
+  set inner_net [odb::dbNet_create $block "eco_port_net_[string map {[ _ ] _} [$bterm getName]]"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$inst findITerm A] connect $inner_net
+  [$inst findITerm Y] connect $net
   set box [lindex [$bterm getBPins] 0]
   set pin_box [$box getBBox]
   $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]

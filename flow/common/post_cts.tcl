@@ -25,10 +25,40 @@ if { [info exists ::detached_clock_pins] } {
     if { $net eq "" } {
       error "post_cts: no register clock net for $name/$pin"
     }
-
-    $iterm connect $net
     lappend taken [$net getName]
-    puts "post_cts: $name/$pin on [$net getName], driven by [[[$net getFirstOutput] getInst] getName]"
+
+    if { ![[$inst getMaster] isBlock] } {
+      $iterm connect $net
+      puts "post_cts: $name/$pin on [$net getName], driven by [[[$net getFirstOutput] getInst] getName]"
+      continue
+    }
+
+    # A memory gets a leaf buffer of its own, a sibling of the nearest
+    # register leaf's buffer on the same parent net, placed beside its clock
+    # pin. Hung on the register leaf itself, the memory's pin on the macro's
+    # far edge drew that leaf's wire out: after global routing the five
+    # register leaves that held a memory were the only ones over 50 ps of
+    # clock slew at TT (slice run M, up to 91.8 ps), each driven by a BUFx24,
+    # the largest buffer (runs/probes/clock_leaf_sizing.tcl).
+    set leaf_driver [[$net getFirstOutput] getInst]
+    set parent [[$leaf_driver findITerm A] getNet]
+    if { $parent eq "NULL" } {
+      error "post_cts: the leaf buffer [$leaf_driver getName] has no input net"
+    }
+    set label [string map {. _ / _ [ _ ] _} $name]
+    set master [$leaf_driver getMaster]
+    set buffer [odb::dbInst_create $block $master "clkbuf_memory_$label"]
+    set memory_net [odb::dbNet_create $block "clknet_memory_$label"]
+    $memory_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $memory_net
+    $iterm connect $memory_net
+    # beside the pin, outside the macro; legalized with the repair below
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max($px - [$master getWidth] - 1000, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+      [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setPlacementStatus PLACED
+    puts "post_cts: $name/$pin on [$memory_net getName], driven by [$buffer getName] ([$master getName]) on [$parent getName], the parent of [$net getName]"
   }
 }
 
