@@ -15,7 +15,7 @@ TOP_BUILD := build/bootes_agu
 
 .PHONY: help ci ci-function ci-layout bench mutants coverage model \
         slice-synth slice-gp slice-legal slice-place slice-views \
-        slice-final slice-views-final top-synth top-place top-final \
+        slice-final slice-eco slice-views-final top-synth top-place top-final \
         signoff-slice signoff-top \
         early early-slice early-top \
         check-floorplan check-floorplan-placed \
@@ -67,11 +67,15 @@ VIEW_SDC ?= flow/sdc/agu_slice_func.sdc
 slice-views:
 	$(ALONE) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SDC=$(VIEW_SDC) NUM_CORES=$(NUM_CORES) flow/run_agu_slice.sh views
 
-# The routed-database repair stage (flow/run_agu_slice.sh eco) did not
-# converge in routing on slice run I; repair after global routing
-# (flow/common/post_global_route.tcl) takes its place, so it is left out.
 slice-final:
 	$(ALONE) NUM_CORES=$(NUM_CORES) flow/run_agu_slice.sh finish
+
+# Repair on the routed database (flow/common/eco_repair.tcl), from
+# 5_route.odb each time, with the flow's extraction: the slew misses that
+# only the routed wires show (slice run N: 6 pins at SS). Every signal wire
+# is routed again from the kept guides (ECO_REROUTE guides).
+slice-eco:
+	$(ALONE) flow/run_agu_slice.sh eco ECO_REROUTE=guides
 
 slice-views-final:
 	$(ALONE) VIEW_SOURCE=6_final NUM_CORES=$(NUM_CORES) flow/run_agu_slice.sh views
@@ -101,6 +105,7 @@ signoff-top:
 # an earlier check fails, and make fails at the end if any did.
 signoff:
 	$(MAKE) slice-final
+	$(MAKE) slice-eco
 	$(MAKE) slice-views-final
 	$(MAKE) top-final
 	$(MAKE) -k signoff-slice signoff-top checks

@@ -398,3 +398,148 @@ same split as at the top: the 131 tree nets have no guide over 5 um below
 M4, and the 373 leaf nets have 17.6 mm of guides on M2 and M3 (361 guides
 over 5 um) against 3.3 mm on M4 to M6. Whether this alone makes the 82.7 ps
 of clock slew at ``u_scale_queue.write_pointer[2]`` was not examined.
+
+Run M: the port-buffer step that keeps each port on its own net
+===============================================================
+
+Run M (flow of commit 223a901, ``flow/run_agu_slice.sh finish``, 4 threads,
+on a new machine) carries the fix of the ports step after global routing
+(``flow/common/post_global_route.tcl``, see ``top-route.rst``, run 16). The
+slice's step buffers one input, whose handling the fix leaves as it was, so
+run M repeats run L: the same tree (mean 324.6 ps at SS), global route and
+repair figures, 36 iterations of detailed routing (42 minutes) and
+337,849 um of wire. It was not signed off; run N took its place.
+
+Memory clock pins on leaves of their own
+----------------------------------------
+
+``runs/probes/clock_leaf_sizing.tcl`` on run M's global route, TT alone
+(``CORNERS=typical``), lists every clock net whose worst register clock
+pin is over 50 ps::
+
+  probe_leaf_sizing: 373 clock nets, worst 91.8 ps
+  probe_leaf_sizing: clknet_leaf_9_clk_regs     52.4 ps  BUFx24_ASAP7_75t_L  17 sinks  42.7 um
+  probe_leaf_sizing: clknet_leaf_8_clk_regs     91.8 ps  BUFx24_ASAP7_75t_L  21 sinks  70.1 um
+  probe_leaf_sizing: clknet_leaf_70_clk_regs    61.8 ps  BUFx24_ASAP7_75t_L  17 sinks  65.7 um
+  probe_leaf_sizing: clknet_leaf_69_clk_regs    72.1 ps  BUFx24_ASAP7_75t_L  13 sinks  35.9 um
+  probe_leaf_sizing: clknet_leaf_7_clk_regs     63.6 ps  BUFx24_ASAP7_75t_L  15 sinks  57.1 um
+  probe_leaf_sizing: 0 drivers one size up, worst 91.8 ps, 8 pins over 60 ps
+
+All five are leaves on which the tree step had hung a memory's clock pin
+(``4_1_cts.log``: ``u_bank0_scale``, ``u_bank0_elem_hi``,
+``u_bank1_elem_hi``, ``u_bank1_scale``, ``u_bank3_scale``), and each is
+already driven by the largest buffer, so the slew comes from the wire that
+the memory's pin on the macro's far edge adds to the register leaf, not
+from the drive. The step in ``flow/common/post_cts.tcl`` now gives each
+memory a buffer of its own: a copy of the nearest register leaf's buffer,
+on that buffer's parent net, placed beside the memory's clock pin. The
+memory stays on the register tree at the same depth.
+
+A second probe, the tree step's clock wire estimate on M3 rather than M5
+(``CLOCK_WIRE_LAYER=M3`` on a copy of run M's placement,
+``build/agu_slice_m3``, memories hung as before), gave 361 clock nets and
+a worst of 29.9 ps at global route, but setup -5.0 ps and hold -6.0 ps
+after the repair; not pursued, and why it also helps was not examined.
+
+Run N: memories on leaves of their own
+======================================
+
+Run N (flow of commit 8d94be8, 4 threads) differs from run M only in the
+memory clock buffers. From its logs::
+
+  post_cts: u_bank0_scale.u_macro/clk on clknet_memory_u_bank0_scale_u_macro, driven by
+            clkbuf_memory_u_bank0_scale_u_macro (BUFx24_ASAP7_75t_L) on clknet_3_2__leaf_clk_regs,
+            the parent of clknet_leaf_8_clk_regs
+  post_cts: core_clk slow registers 4475, clock arrival min 307.5 p10 319.3 mean 325.2 p90 331.0 max 345.7 ps
+  (run M:                                             min 307.5 p10 318.2 mean 324.6 p90 330.2 max 343.7 ps)
+  [INFO RSZ-0032] Inserted 4196 hold buffers.      (tree step; run M: 4282)
+  probe_leaf_sizing: 373 clock nets, worst 26.7 ps  (global route, TT; run M: 91.8 ps)
+  post_grt: before: setup +26.9 ps, hold -1.4 ps, 560 slew and capacitance violations
+  post_grt: hold: setup +40.8 ps, hold +6.2 ps     (run M: +6.5 and +13.9 ps)
+  post_grt: 1 ports buffered
+
+Detailed routing reached no violation in 12 iterations, 22 minutes on 4
+threads (run M: 36 iterations, 42 minutes); 332,470 um of wire, 265,999
+vias. The flow took 34 minutes in all.
+
+Sign-off of run N, ``signoff run signoff/agu_slice.toml -j 4 --record``
+(10 minutes)::
+
+  SIGNOFF FAIL agu_slice (not signed off): 24 passed; failed: slack, clocks; open: electrical
+  fail pending/*: nothing fails under the pending row agu_slice:slack: remove the row
+  fail pending/*: nothing fails under the pending row agu_slice:clocks: remove the row
+
+* slack and clocks fail only on their pending rows: setup +9.5 ps at SS,
+  +121.8 at TT, +168.6 at FF; hold +34.3, +20.6 and +6.4 ps, the same in
+  shift mode (shift setup at least +2.99 ns). Clock slew 27.6 ps at TT
+  (run L: 82.7 ps), skew 42.4 ps, port skew 24.4 ps. The worst setup
+  path is now ``rd_bank[1]`` to ``u_read.rd_bank_q[1]``, through two
+  ``HB4xp67`` hold buffers; the ``wr_data`` paths of run L meet setup
+  (the tree step's hold repair differs, 4,196 buffers against 4,282; the
+  change on those paths was not examined).
+* electrical: 6 pins over 0.32 ns at SS, worst ``_14121_/C`` 0.376 ns,
+  driven by ``_14120_`` (AO22x1) on a memory read-data select; 0.241 ns at
+  TT, so the drive, not the wire, sets it. The repair after global routing
+  had left no pin over its 10% margin.
+* IR drop 0.89% (VSS, 6.2 mV; run L 0.44%), worst at two of the new
+  memory clock buffers, which stand side by side at (49.46, 87.48) at the
+  logic band's lower edge. It passes the 1% limit.
+
+Power 84.5 mW; cell area 3,885.6 um2.
+
+Run N with repair on its routed database
+----------------------------------------
+
+The repair stage on the routed database (``flow/common/eco_repair.tcl``,
+``flow/run_agu_slice.sh eco``) ran on a copy of run N
+(``build/agu_slice_eco``), 4 threads. It reads the routed wires' parasitics
+from the flow's own extraction, which read as sign-off does (setup +8.5 ps
+at slow against sign-off's +9.5, hold +6.3 ps at fast against +6.4)::
+
+  eco: before slow: setup WNS 8.5 ps, hold WNS 34.3 ps
+  eco: before fast: setup WNS 168.5 ps, hold WNS 6.3 ps
+  eco: before: 6 slew, 0 capacitance misses
+  [INFO RSZ-0034] Found 19 slew violations.          (10% margin)
+  [INFO RSZ-0039] Resized 6 instances.
+  [INFO RSZ-0038] Inserted 17 buffers in 17 nets.
+  [INFO RSZ-0046] Found 75 endpoints with hold violations.   (15 ps margin)
+  [INFO RSZ-0032] Inserted 97 hold buffers.
+  eco: 22003 cells locked, 114 new
+  eco: 243 nets changed by the repair
+
+The first try routed only the changed nets among the kept wires
+(``ECO_REROUTE=changed``). The router stopped in its first iteration::
+
+  [ERROR DRT-1231] Pin u_reorder.gen_entry\[1\].stored_data\[14\]$_DFF_P_/SE does not have access point
+
+on a register that the repair had not touched. The stage now has a third
+mode, ``ECO_REROUTE=guides``: the changed nets get new guides from the
+global router's incremental session, every other net keeps its guides, and
+every signal wire is taken off, so that the detailed router starts from
+the guides alone. With it, detailed routing reached no violation in 9
+iterations (332,664 um), and the stage's own extraction afterwards::
+
+  eco: after slow: setup WNS 22.4 ps, hold WNS 35.1 ps
+  eco: after fast: setup WNS 169.7 ps, hold WNS 4.9 ps
+  eco: after: 0 slew, 0 capacitance misses
+
+The stage took about 20 minutes. ``make signoff`` now runs it after the
+slice's flow (``make slice-eco``), and the slice's views come from its
+result: against run N's views the LEF is the same, the timing models move
+by about 1 ps, and the insertion delays are 249.3, 192.7 and 160.9 ps at
+SS, TT and FF (run N: 249.9, 193.3, 161.4).
+
+Sign-off of run N with the repair, ``signoff run signoff/agu_slice.toml -j 4
+--record``, with the slice's three pending rows removed (14 minutes, from a
+second checkout of the same commit, which has no locked limits beside it,
+so the lock check did not apply)::
+
+  SIGNOFF PASS agu_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+* setup +22.5 ps at SS, +122.2 at TT, +169.3 at FF; hold +35.1, +21.2 and
+  +5.6 ps, the same in shift mode; shift setup at least +2.99 ns.
+* slew and capacitance within their limits at every corner; clock slew
+  27.1 ps at TT, skew 41.9 ps, port skew 24.5 ps against 46.9.
+* IR drop 0.89% (6.3 mV), DRC 0, LVS, equivalence, gate-level simulation,
+  crossings and the rest pass. Power 84.5 mW; cell area 3,896.5 um2;
+  22,123 placed cells.

@@ -98,10 +98,10 @@ remove_fillers
 
 # 5 needs the global router's incremental session open before any change
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
-if { $reroute ni {all changed} } {
-  error "eco: ECO_REROUTE is all or changed, not $reroute"
+if { $reroute ni {all changed guides} } {
+  error "eco: ECO_REROUTE is all, changed or guides, not $reroute"
 }
-if { $reroute eq "changed" } {
+if { $reroute in {changed guides} } {
   source $::env(FASTROUTE_TCL)
   source_step_tcl PRE GLOBAL_ROUTE
   global_route -start_incremental
@@ -236,6 +236,12 @@ check_placement -verbose
 # changed or moved (ECO_REROUTE changed), for a repair of a few cells on a
 # large routed block. On slice run J the second left the router at 2,789
 # violations after 958 changed nets; the first took 33 iterations there.
+# On slice run N, 243 changed nets stopped the router in its first
+# iteration with DRT-1231 (no access point) at the scan enable pin of a
+# register that the repair had not touched, among the kept wires. With
+# ECO_REROUTE guides, the changed nets get new guides as with changed,
+# every other net keeps its global route, and every signal wire is taken
+# off, so that the detailed router starts from the guides alone.
 set rerouted 0
 set changed_nets {}
 foreach net [$block getNets] {
@@ -248,7 +254,7 @@ foreach net [$block getNets] {
     incr rerouted
     lappend changed_nets $net
   }
-  if { $reroute eq "all" || $changed } {
+  if { $reroute in {all guides} || $changed } {
     set wire [$net getWire]
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire
@@ -260,8 +266,9 @@ if { $reroute eq "all" } {
   source_step_tcl PRE GLOBAL_ROUTE
   global_route -congestion_report_file $report_dir/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 } else {
-  # the untouched nets keep their wires; the changed nets get guides from
-  # the incremental session opened before the repair
+  # the changed nets get guides from the incremental session opened before
+  # the repair; the untouched nets keep their guides, and their wires too
+  # unless ECO_REROUTE is guides
   global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 }
 # Slice run I's route from nothing needed 33 iterations; on slice run J one

@@ -54,7 +54,7 @@ dict for {net slew} $before {
   if { $slew <= $threshold } {
     continue
   }
-  set db_net [$block findNet $net]
+  set db_net [sta::sta_to_db_net [get_nets $net]]
   set driver [$db_net getFirstOutput]
   if { $driver eq "NULL" } {
     puts "probe_leaf_sizing: $net has no driver"
