@@ -48,7 +48,7 @@ place_inputs=(flow/bootes_agu/{geometry,macros,pdn,pins,supply,spine_thin,post_g
               flow/common/{scan_swap,scan_stitch,scan_enable_repair,report_timing,report_paths,set_rc}.tcl
               views/core_pll/* "$slice_views"/agu_slice.lef "$slice_views"/agu_slice_*.lib)
 # A placed slice's views carry no insertion delay; the tree step asks for it.
-final_inputs=(flow/common/{pre_cts,post_cts,clock_leaf,legalize,post_global_route}.tcl flow/bootes_agu/{post_cts,clock_spread,clock_trunk,gate_taps,leaf_balance}.tcl
+final_inputs=(flow/common/{pre_cts,post_cts,clock_leaf,legalize,post_global_route}.tcl flow/bootes_agu/{post_cts,clock_spread,clock_trunk,gate_taps,leaf_split,leaf_balance}.tcl
               $(ls "$slice_views"/agu_slice_*.insertion 2>/dev/null || true))
 if [ "$target" != "" ]; then
   stamps_restore "$build"

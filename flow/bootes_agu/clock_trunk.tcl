@@ -200,6 +200,8 @@ set ::trunk_centre [list $centre_x $centre_y]
 
 # bring the gated registers to the others
 source [file join [file dirname [info script]] gate_taps.tcl]
+# cut the widest leaves in two
+source [file join [file dirname [info script]] leaf_split.tcl]
 # then the early leaves to the registers' mean
 source [file join [file dirname [info script]] leaf_balance.tcl]
 
