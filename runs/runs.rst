@@ -271,3 +271,48 @@ last column.
      - 0 after 8 iterations; sign-off DRC and LVS pass
      - 9,282 of cells
      - ``top-route.rst``
+   * - slice M (port step keeps each port on its net)
+     - final
+     - +6.5 at global route
+     - n/a
+     - +13.9 at global route
+     - 0
+     - 0 after 36 iterations (337,849 um, as run L)
+     - n/a
+     - ``slice-route.rst``
+   * - slice N (memories on clock leaves of their own)
+     - final, whole sign-off run
+     - +9.5 (sign-off, SS func)
+     - 0
+     - +6.4 (FF, both modes)
+     - 0
+     - 0 after 12 iterations; sign-off DRC and LVS pass
+     - 3,885.6 of cells
+     - ``slice-route.rst``
+   * - slice N with repair on the routed database
+     - final, whole sign-off run: SIGNOFF PASS
+     - +22.5 (sign-off, SS func)
+     - 0
+     - +5.6 (FF, both modes)
+     - 0
+     - 0 after 9 iterations of the repair's route; DRC and LVS pass
+     - 3,896.5 of cells
+     - ``slice-route.rst``
+   * - top 17 (port step fix, slice N's views)
+     - final, whole sign-off run
+     - -0.9 (sign-off, SS func)
+     - -0.9
+     - -5.9 (FF, both modes)
+     - 0
+     - 0 after 6 iterations (845,809 um)
+     - 9,232 of cells
+     - ``top-route.rst``
+   * - top 19 (leaf split, repaired slice's views)
+     - detailed routing, not finished in this record
+     - +1.9 at global route
+     - n/a
+     - -6.0 at global route
+     - 0
+     - running
+     - n/a
+     - ``top-route.rst``

@@ -2,31 +2,31 @@ name,figure,value
 agu_slice,bench_cycles,5463
 agu_slice,bench_peak_blocks_per_cycle,4
 agu_slice,bench_sustained_blocks_per_cycle,3.632
-agu_slice,cell_area_um2,3881.18
+agu_slice,cell_area_um2,3896.49
 agu_slice,core_area_um2,22456.9
 agu_slice,die_area_um2,23122.6
 agu_slice,excepted_endpoints,0
 agu_slice,exceptions,4
-agu_slice,hold_slack_ns,0.002649
+agu_slice,hold_slack_ns,0.005562
 agu_slice,period_ns,0.9375
-agu_slice,power_mw,84.3793
-agu_slice,setup_slack_ns,-0.041525
+agu_slice,power_mw,84.4754
+agu_slice,setup_slack_ns,0.022541
 agu_slice,synth_cells,15834
 agu_slice,timed_endpoints,21044
-agu_slice,wire_length_um,337849
+agu_slice,wire_length_um,332664
 bootes_agu,bench_cycles,5463
 bootes_agu,bench_peak_blocks_per_cycle,4
 bootes_agu,bench_sustained_blocks_per_cycle,3.632
-bootes_agu,cell_area_um2,9282.2
+bootes_agu,cell_area_um2,9232.04
 bootes_agu,core_area_um2,126214
 bootes_agu,die_area_um2,127149
 bootes_agu,excepted_endpoints,5543
 bootes_agu,exceptions,31
-bootes_agu,hold_slack_ns,-0.003462
+bootes_agu,hold_slack_ns,-0.005948
 bootes_agu,max_delays_ns,12.1875
 bootes_agu,period_ns,7.5
-bootes_agu,power_mw,371.412
-bootes_agu,setup_slack_ns,-0.006341
+bootes_agu,power_mw,371.551
+bootes_agu,setup_slack_ns,-0.000929
 bootes_agu,synth_cells,44388
 bootes_agu,timed_endpoints,50393
-bootes_agu,wire_length_um,849096
+bootes_agu,wire_length_um,845810

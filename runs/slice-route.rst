@@ -530,11 +530,14 @@ by about 1 ps, and the insertion delays are 249.3, 192.7 and 160.9 ps at
 SS, TT and FF (run N: 249.9, 193.3, 161.4).
 
 Sign-off of run N with the repair, ``signoff run signoff/agu_slice.toml -j 4
---record``, with the slice's three pending rows removed (14 minutes, from a
+--record``, with the slice's three pending rows removed. A first run from a
 second checkout of the same commit, which has no locked limits beside it,
-so the lock check did not apply)::
+gave SIGNOFF PASS with 26 checks and the lock check not applicable; the
+run from this checkout, once run N's repaired result had taken the place
+of run N in ``build/agu_slice`` (run N as routed kept in
+``build/agu_slice_n``), gave the same figures and (14 minutes)::
 
-  SIGNOFF PASS agu_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS agu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 * setup +22.5 ps at SS, +122.2 at TT, +169.3 at FF; hold +35.1, +21.2 and
   +5.6 ps, the same in shift mode; shift setup at least +2.99 ns.

@@ -773,3 +773,141 @@ net of row 26 (54 um of M3 and 16 um of M2) and why clusters of 25 um
 (probe 16c) left the slew where it was. Candidates for a next run: the
 tree step's leaf estimate with M3's RC, or a leaf drive sized for it. Not
 yet in a run.
+
+Run 17: the port-buffer step that keeps each port on its own net
+================================================================
+
+Run 17 (flow of commit 8d94be8, 8 threads, on a new machine) is built
+from synthesis on slice run N's views (``runs/slice-route.rst``; the
+slice's repair on its routed database came later, so run 17's views and
+GDS are run N's as routed). Against run 16 it carries the fix of the
+ports step after global routing, and the memory clock buffers of the
+common tree step, which the top, having no memory, does not use. From its
+logs::
+
+  gate_taps: gated groups from -46.4 to 18.4 ps after the ungated registers at SS
+  leaf_balance: registers mean 378.5 ps at SS, groups from 363.0 to 407.3 ps, 495 delay buffers in all
+  clock_trunk: trunk balanced with 12 delay buffers
+  clock_trunk: fabric tree balanced with 8 delay cells
+  post_cts: core_clk slow registers 10921, clock arrival min 532.3 p10 542.4 mean 552.9 p90 562.9 max 583.9 ps
+  post_grt: before: setup -57.2 ps, hold -29.0 ps, 27 slew and capacitance violations
+  post_grt: design: 385 buffers in 321 nets; 0 left
+  post_grt: setup: setup +26.0 ps (107 endpoints)
+  post_grt: hold: setup +0.9 ps, hold +1.8 ps (626 endpoints, 220 buffers; RSZ-0064)
+  post_grt: 1 ports buffered
+
+No overflow; 964,129 um.
+
+Detailed routing reached no violation in six iterations (2 h 4 min on 8
+threads, beside slice work and top run 19's tree)::
+
+  [INFO DRT-0199]   Number of violations = 36242.
+  [INFO DRT-0199]   Number of violations = 8466.
+  [INFO DRT-0199]   Number of violations = 8107.
+  [INFO DRT-0199]   Number of violations = 470.
+  [INFO DRT-0199]   Number of violations = 17.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Wire length 845,809 um, 728,649 vias; its stages took 2 h 35 min in all.
+``runs/pictures/bootes_agu_route.png`` is now run 17's layout.
+
+Sign-off of run 17, ``signoff run signoff/bootes_agu.toml -j 6 --record``
+(58 minutes, beside top run 19's routing; slice run N's views and GDS, and
+its sign-off run, whose 6 slew pins were repaired only later), with the
+three rows of run 16's netlist fault taken off ``signoff/pending``::
+
+  SIGNOFF FAIL bootes_agu (not signed off): 24 passed; failed: electrical; open: ir, slack, clocks, levels
+
+* structure, equiv and rtl pass: the ports step now keeps each port on its
+  own net, and the written netlist drives ``tile_mask[0]`` once.
+* electrical: one pin over the slew limit at SS, ``place17486/Y`` at
+  0.326 ns (a ``BUFx2`` on ``u_write_path.wr_data[155]``, the broadcast to
+  the slices); TT and FF pass. It has no pending row in this run, so the
+  check fails; the row is added.
+* slack: setup -0.9 ps at SS func, one endpoint (``noc_wr_data[242]`` to
+  ``u_write_path.in_data_q[242]``); hold -5.9 ps at FF in both modes, 5
+  endpoints in func and 2 in shift (``u_gather.u_entry_queue.push_entry_q[1]``
+  to ``g_row[10].word[1]``, the row whose clock leaf is the slowest).
+  Worst per corner, setup and hold: func SS -0.9/+0.9, TT +130.0/+5.0, FF
+  +185.6/-5.9; shift SS +858.1/+0.9, TT +884.6/+5.0, FF +899.0/-5.9 ps.
+* clocks: clock slew 140.2 ps at TT at ``g_row[10].word[19]``, 62 of 11,001
+  pins over 60 ps (run 16: 75.6 ps, 47); port skew passes (42.8 ps against
+  46.9; run 16: 51.3 ps). The slew at TT is close to the probe's slow
+  figure (137.6 ps), as the wire sets it.
+* ir: VDD 2.93% (20.5 mV at ``u_slice2``), VSS 3.72% (26.1 mV at
+  ``u_pll``) against 2%.
+* levels: slice run N's sign-off run, as routed, is not PASS.
+* DRC (261 of 1,302 windows), LVS, gate-level bench, mutants, crossings,
+  power and the rest pass.
+
+Power 371.6 mW; cell area 9,232 um2; 58,163 placed cells. The project's
+checks on slice run N (as routed) and top run 17: scan shift through all
+16 chains, SLVT share (14.14% slice, 12.62% top, 13.54% design), weight bus
+(3 edges on 517 bits), IR split (0.85% slice, 1.94% top, 2.79% in all,
+VDDPLL 0.93%) and the top floorplan check pass; clock skew fails (55.4 ps
+at SS, 47.1 at FF, window 46.9). Flat timing now gives a result (run 16's
+loop is gone), at SS and FF, both modes::
+
+  corner mode     setup_wns    setup_tns    hold_wns     hold_tns  seconds  result
+  SS     func          13.6          0.0         0.9          0.0      212  PASS
+  SS     shift        858.1          0.0        17.8          0.0      193  PASS
+  FF     func         186.1          0.0        -5.9         -6.4      231  FAIL
+  FF     shift        899.0          0.0        -0.5         -0.5      191  FAIL
+
+(run 15: setup -339.7 ps at SS func). The script does not run TT.
+
+Probe: the top's slow clock leaves
+----------------------------------
+
+``runs/probes/clock_leaf_sizing.tcl`` on run 17's global route (slow and
+fast corners loaded, so the slews are the slow corner's) lists 50 clock
+nets over 50 ps; 105 register clock pins are over 60 ps, worst 137.6 ps::
+
+  probe_leaf_sizing: 703 clock nets, worst 137.6 ps
+  probe_leaf_sizing: clknet_1_1__leaf_u_gather.u_entry_queue.g_row[10].row_clk  137.6 ps  BUFx24_ASAP7_75t_L  16 sinks  64.6 um
+  probe_leaf_sizing: clknet_1_0__leaf_u_gather.u_entry_queue.g_row[42].row_clk  114.7 ps  BUFx24_ASAP7_75t_L  15 sinks  78.4 um
+  probe_leaf_sizing: clknet_gate_tap_6                                             76.3 ps  BUFx12f_ASAP7_75t_L 12 sinks  43.3 um
+  (41 more entry-queue row leaves of 12 to 16 registers over 53 to 73 um, 50 to 80 ps;
+   5 more gate taps, 51 to 62 ps; one beat-buffer lane leaf, 51.8 ps)
+
+Each entry-queue row's gated clock has two leaves of 12 to 16 registers
+spread over 55 to 78 um of half-perimeter, each driven by the largest
+buffer. As in the slice, the wire sets the slew, and the leaves are routed
+mostly on M2 and M3 (see the probe of the clock nets' global route above).
+The new step ``flow/bootes_agu/leaf_split.tcl``, after the gate taps and
+ahead of the leaf balance, cuts each clock net whose loads are all clock
+pins and spread over more than 40 um into two halves along its longer
+side; the far half moves to a copy of the leaf's buffer on the same parent
+net, so that no register changes depth, and each buffer goes to the centre
+of its half. Run 19 carries it.
+
+Run 19: leaf split, on the repaired slice's views
+=================================================
+
+Run 19 (flow of commit 8d94be8 with the leaf split, a second checkout,
+``build/bootes_agu_19``) is built from synthesis on the views of slice run
+N after its repair on the routed database, the slice that signs off. From
+its logs::
+
+  leaf_split: pass 1 cut 67 leaves over 40.0 um
+  leaf_split: pass 2 cut 72 leaves over 40.0 um
+  leaf_split: 139 buffers added
+  leaf_balance: registers mean 386.5 ps at SS, groups from 373.1 to 416.9 ps, 776 delay buffers in all
+  post_cts: core_clk slow registers 10921, clock arrival min 529.3 p10 534.8 mean 545.3 p90 557.7 max 576.2 ps
+  post_grt: before: setup -37.2 ps, hold -17.2 ps, 60 slew and capacitance violations
+  post_grt: setup: setup +25.0 ps (86 endpoints)
+  post_grt: hold: setup +1.9 ps, hold -6.0 ps (499 endpoints, 30 buffers; RSZ-0064)
+  post_grt: 0 ports buffered
+
+No overflow; 964,055 um. The probe on its global route, slow corner::
+
+  probe_leaf_sizing: 841 clock nets, worst 106.4 ps
+  probe_leaf_sizing: clknet_1_0__leaf_u_gather.u_entry_queue.g_row[6].row_clk  106.4 ps  BUFx24_ASAP7_75t_L  12 sinks  63.6 um
+  probe_leaf_sizing: 2 drivers one size up, worst 106.4 ps, 12 pins over 60 ps
+
+105 pins over 60 ps fell to 12. The leaves that still stand over 50 ps
+were not cut because one of their loads is no clock pin: the tree
+builder's dummy loads (``clkload526``, an ``INVx4`` with its output open,
+on row 6's leaf; ``clkload467``, a ``BUFx2``, on row 10's; ``clkload8``, an
+``INVx11``, on ``clknet_leaf_191_net918``, whose pins span 75 um). The
+split step should count such loads with the clock pins; not yet in a run.

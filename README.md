@@ -19,112 +19,111 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels go from RTL to routed GDS and
-through whole sign-off runs. `agu_slice` (slice run L) passes 24 checks and
-leaves three open: slack, clocks and electrical. `bootes_agu` (top run 16)
-routes with no router marker, and its DRC, LVS and electrical checks pass;
-its sign-off run fails structure, equiv and rtl on one output,
-`tile_mask[0]`, which the written netlist drives twice through a loop
-(a fault of the flow's port-buffer step, fixed in the flow and not yet in
-a run), and leaves IR drop, slack, clocks and the levels check open. The
-RTL is frozen at commit 678b9b1; a later RTL change needs a reason from a
-report, a review or a failing test, recorded in `runs/`. The figures come
-from the RTL of commit 678b9b1 and the runs that each row names
-(`runs/runs.rst`): slice run L (flow of commit 89c1f40, built again from
-commit 2f1b508 with equal figures) and top run 16 (flow of commit 9395c74,
-built from commit 2f1b508 on slice run L's views and GDS), judged by the
-sign-off configuration of commit 8ee7a03; they were written into this
-file by the commit that records top run 16's sign-off. Rows that name top
-run 15 or slice run K have not been measured again.
+The design is **not signed off** as a whole. `agu_slice` is: slice run N
+with its repair on the routed database gives **SIGNOFF PASS** (27 checks
+pass, none pending). `bootes_agu` (top run 17) routes with no router
+marker, and its DRC, LVS, structure, equivalence and RTL checks pass (the
+netlist fault of run 16 is fixed); its sign-off run fails electrical on one
+pin (0.326 ns of slew at SS against 0.32) and leaves IR drop, slack (-0.9
+ps setup, -5.9 ps hold), clocks (clock slew) and the levels check open.
+Top run 17 was built on slice run N's views before the slice's repair;
+top run 19, on the repaired slice's views and with the top's leaf split,
+was still in detailed routing when this file was written. The RTL is
+frozen at commit 678b9b1; a later RTL change needs a reason from a report,
+a review or a failing test, recorded in `runs/`. The figures come from the
+RTL of commit 678b9b1 and the runs that each row names (`runs/runs.rst`):
+slice run N (flow of commit 8d94be8) with the repair stage of commit
+641e19d, and top run 17 (flow of commit 8d94be8, built on slice run N's
+views and GDS), judged by the sign-off configuration of this file's commit
+(the pending list changed, no limit); they were written into this file by
+the commit that records top run 17's sign-off. Rows that name older runs
+have not been measured again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.632 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
 | Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL |
-| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 16 |
+| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 17 |
 | Mutants | 85% of all, 70% in control | 96.7%, 100% | `make mutants` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
-| Top balanced to the slices | gap as small as buffers allow | 11 trunk delay buffers; fabric tree 7 delay cells (0.0 ps at SS, 25.8 ps at FF behind the core tree) | top run 16, `runs/top-route.rst` |
-| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 60.6 ps at SS, 46.9 ps at FF | `scripts/clock_skew.tcl`, slice run L, top run 16 |
-| SLVT share | at most 35% of cells | 14.15% slice, 12.54% top, 13.51% design | `scripts/slvt_share.tcl`, slice run L, top run 16 |
-| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.86% slice, 1.94% top, 2.80% in all (sign-off's own analysis of the top: 2.92%, VSS 3.71%) | `scripts/ir_split.sh`, slice run L, top run 16 |
+| Top balanced to the slices | gap as small as buffers allow | 12 trunk delay buffers; fabric tree 8 delay cells | top run 17, `runs/top-route.rst` |
+| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 55.4 ps at SS, 47.1 ps at FF | `scripts/clock_skew.tcl`, slice run N, top run 17 |
+| SLVT share | at most 35% of cells | 14.14% slice, 12.62% top, 13.54% design | `scripts/slvt_share.tcl`, slice run N, top run 17 |
+| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.85% slice, 1.94% top, 2.79% in all (sign-off's own analysis of the top: 2.93%, VSS 3.72%) | `scripts/ir_split.sh`, slice run N, top run 17 |
 | Static IR drop, VDDPLL | 2% | 0.93% | same |
-| Flat timing, both routed levels with SPEF | WNS at least 0 | no result on slice run L and top run 16 (5 drivers with loads have no parasitics; not examined). Slice run K and top run 15: setup -339.7 ps at SS func (the top's broadcast `wr_data[213]`, 0.50 ns of slew, into slice 3's input hold buffer), hold -57.9 ps at FF shift | `scripts/flat_timing.sh` |
-| Slice global route | no overflow | 0 | slice run L |
-| Slice detailed route | no violation | 0 after 36 iterations | slice run L, `runs/slice-route.rst` |
-| Top global route | no overflow | 0 (968,099 um) | top run 16 |
-| Top detailed route | no violation | 0 after 8 iterations (849,096 um) | top run 16, `runs/top-route.rst` |
-| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run L, top run 16 |
-| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 passed, open electrical, slack, clocks | slice run L, `signoff run signoff/agu_slice.toml` |
-| Slice setup, worst of SS, TT, FF | WNS at least 0 | -41.5 ps at SS (3 endpoints, `wr_data` inputs) | same |
-| Slice hold, worst corner | at least 0 | passes in both modes (+2.6 ps at FF) | same |
-| Slice slew | at most 0.32 ns | 11 pins over at SS, worst 0.354 ns; every port meets a buffer | same |
-| Slice clock skew, port skew | port registers within 46.9 ps; clock slew at most 60 ps | skew and port skew pass; clock slew 82.7 ps at TT at 6 pins | same |
-| Slice static IR drop, VDD | 1% | passes | same |
-| Slice DRC, LVS | no violation | 0 router violations, DRC and LVS pass | same |
-| Slice utilization | 53% +- 3 | 63.1% routed (3,904 of 6,190 um2) | `scripts/check_floorplan_slice.tcl`, slice run L |
+| Flat timing, both routed levels with SPEF | WNS at least 0 | setup +13.6 ps at SS func; hold -5.9 ps at FF func, -0.5 ps at FF shift; TT not run | `scripts/flat_timing.sh`, slice run N, top run 17 |
+| Slice global route | no overflow | 0 | slice run N |
+| Slice detailed route | no violation | 0 after 12 iterations; 0 after 9 iterations of the repair's route from the kept guides (332,664 um) | slice run N, `runs/slice-route.rst` |
+| Top global route | no overflow | 0 (964,129 um) | top run 17 |
+| Top detailed route | no violation | 0 after 6 iterations (845,809 um) | top run 17, `runs/top-route.rst` |
+| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run N, top run 17 |
+| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 26 passed | slice run N with its repair on the routed database, `signoff run signoff/agu_slice.toml` |
+| Slice setup, worst of SS, TT, FF | WNS at least 0 | +22.5 ps at SS; TT +122.2, FF +169.3; shift at least +2.99 ns | same |
+| Slice hold, worst corner | at least 0 | +5.6 ps at FF in both modes; SS +35.1, TT +21.2 | same |
+| Slice slew | at most 0.32 ns | passes at every corner; every port meets a buffer | same |
+| Slice clock skew, port skew | port registers within 46.9 ps; clock slew at most 60 ps | skew 41.9 ps, port skew 24.5 ps; clock slew 27.1 ps at TT | same |
+| Slice static IR drop | 1% | 0.89% (VSS, 6.3 mV, at two memory clock buffers) | same |
+| Slice DRC, LVS | no violation | DRC and LVS pass | same |
+| Slice utilization | 53% +- 3 | 63.3% routed (3,919 of 6,190 um2) | `scripts/check_floorplan_slice.tcl`, slice run N with its repair |
 | Slice pin channels | at most 10 um | 7.49 um | same |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; failed structure, equiv, rtl (`tile_mask[0]`), drc and electrical (each only on its removed pending row); open ir, slack, clocks, levels | top run 16, `signoff run signoff/bootes_agu.toml` |
-| Top DRC, LVS | no violation | DRC and LVS pass | same |
-| Top setup, worst corner | WNS at least 0 | -6.3 ps at SS func (4 endpoints, `tile_ready`); TT +147.9, FF +225.2 | same |
-| Top hold, worst corner | at least 0 | -3.5 ps at FF in both modes (6 endpoints func, 1 shift); SS +8.0, TT +4.5 | same |
-| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 48.8 ps at TT, 51.3 ps at FF (weight station 2); clock slew 75.6 ps at TT at 47 pins | same |
-| Top slew | at most 0.32 ns | passes | same |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; failed electrical (one pin); open ir, slack, clocks, levels | top run 17, `signoff run signoff/bootes_agu.toml` |
+| Top DRC, LVS | no violation | DRC and LVS pass; structure, equivalence and RTL checks pass | same |
+| Top setup, worst corner | WNS at least 0 | -0.9 ps at SS func (1 endpoint, `noc_wr_data[242]`); TT +130.0, FF +185.6 | same |
+| Top hold, worst corner | at least 0 | -5.9 ps at FF in both modes (entry-queue row 10, on the slowest clock leaf); SS +0.9, TT +5.0 | same |
+| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 42.8 ps; clock slew 140.2 ps at TT at 62 pins | same |
+| Top slew | at most 0.32 ns | 0.326 ns at SS at one pin (`place17486/Y`); TT and FF pass | same |
 | Gate-level bench on the top's final netlist | every run passes | all pass | same |
 
 ### Open
 
 The full list, with figures, is `signoff/pending`.
 
-- Top netlist: the written netlist of top run 16 drives `tile_mask[0]`
-  twice, through a loop, so sign-off's structure, equiv and rtl checks
-  fail. The flow's port-buffer step after global routing now leaves
-  tie-driven outputs alone and keeps each port on its own net; not yet in
-  a run.
-- Top IR: sign-off's analysis gives VDD 2.92% and VSS 3.71% (at the PLL,
-  whose supply bumps take the VSS bump sites there) against 2%;
-  `scripts/ir_split.sh` gives 1.94% for the top grid and 2.80% in all.
-- Top slack: setup -6.3 ps at SS at 4 `tile_ready` paths; hold -3.5 ps at
-  FF at scan inputs of the write path (top run 15: -21.8, -5.0 and -57.9
-  ps in shift).
-- Top clocks: clock slew 75.6 ps at TT at 47 entry-queue row register
-  pins; port skew 48.8 ps at TT and 51.3 ps at FF at weight station 2,
-  against 46.9. The likely cause of the slew: the global router keeps only
-  the tree's upper nets to the clock layers (M4 to M7) and routes the leaf
-  nets mostly on M2 and M3, while the tree step plans every clock wire
-  with M5's resistance (`runs/probes/clock_guides.tcl`,
-  `runs/top-route.rst`). Slice run L's global route shows the same split.
-- Flat timing gives no result on slice run L and top run 16 (5 drivers
-  with loads have no parasitics), not examined. On slice run K and top run
-  15 it read -339.7 ps at SS on the write data into slice 3: the top's
-  broadcast buffer drove 0.50 ns of slew into the slice's input hold
-  buffer.
-- Slice (run L): setup -41.5 ps at SS at three `wr_data` inputs, clock
-  slew 82.7 ps at TT at 6 pins, 11 pins over the slew limit at SS (worst
-  0.354 ns). Hold passes in both modes and every port meets a buffer (run
-  K: shift hold -68.0 ps, ten inputs without a buffer). The `wr_data`
-  miss comes from the tree step's second hold buffer, not needed at FF
-  (+134.0 ps of hold) and 73 ps slower after routing than estimated, as it
-  drives the port's long wire (`runs/slice-route.rst`).
-- A repair stage on the top's routed database (`flow/run_bootes_agu.sh
-  eco`, rerouting only the changed nets) is written and has not run.
-- Port budgets derived again from both routed levels (slice run L, top
-  run 16) fail once: the tightest is the shift-mode scan input, 62% of the
-  period at the top against the slice's 65%; the committed budgets are
-  the tree-database estimates.
-- Clock skew across both levels: slice-boundary registers up to 60.6 ps
-  from their mean at SS against 46.9 (top run 16; 46.9 ps at FF).
-- The routed slice fills 63.1% of its rows against the plan's 53%; the
-  tree step's hold buffers on the memory inputs (about 4,250) make most of
+- Top electrical: one pin over the slew limit at SS, `place17486/Y` at
+  0.326 ns against 0.32 (top run 17); the repair after global routing
+  keeps 30% below the limit, and the routed wire still went over.
+- Top IR: sign-off's analysis gives VDD 2.93% (at `u_slice2`) and VSS
+  3.72% (at the PLL, whose supply bumps take the VSS bump sites there)
+  against 2%; `scripts/ir_split.sh` gives 1.94% for the top grid and
+  2.79% in all.
+- Top slack: setup -0.9 ps at SS at one `noc_wr_data` input; hold -5.9 ps
+  at FF in both modes at entry-queue row 10, whose clock leaf is the
+  slowest. The repair stage on the top's routed database
+  (`flow/run_bootes_agu.sh eco`) has not run.
+- Top clocks: clock slew 140.2 ps at TT at 62 entry-queue row register
+  pins (top run 16: 75.6 ps, 47 pins). The leaves of each row's gated clock
+  hold 12 to 16 registers over 55 to 78 um, routed mostly on M2 and M3, and
+  the wire sets the slew (`runs/probes/clock_leaf_sizing.tcl`,
+  `runs/top-route.rst`). The new step `flow/bootes_agu/leaf_split.tcl`
+  cuts such leaves in two: at global route of top run 19, 12 pins stay over
+  60 ps at SS (run 17: 105), on leaves that carry the tree builder's dummy
+  loads, which the step does not count yet. Top run 19 has not finished.
+  Port skew passes (42.8 ps).
+- Levels: top run 17 is built on slice run N's views before the slice's
+  repair, so its levels check reads a slice run that is not PASS. Top run
+  19 is built on the repaired slice's views.
+- Flat timing (slice run N, top run 17) at SS and FF: setup +13.6 ps, hold
+  -5.9 ps at FF func and -0.5 ps at FF shift. TT is not run by the script.
+- Port budgets derived again from both routed levels (slice run N, top
+  run 17) fail once: the scale-return outputs (`sc_ret_*`) must hold until
+  -4.97% of the period at `u_slice2/sc_ret_scale[6]` at FF, while the
+  slice's constraints assume -4%. The tightest late budget is the
+  shift-mode scan input, 63% at the top against the slice's 65%. The
+  committed budgets are still the tree-database estimates.
+- Clock skew across both levels: slice-boundary registers up to 55.4 ps
+  from their mean at SS against 46.9 (47.1 ps at FF).
+- The routed slice fills 63.3% of its rows against the plan's 53%; the
+  tree step's hold buffers on the memory inputs (about 4,200) make most of
   the growth.
 - The top holds about 10,900 flops, so its four scan chains carry 2,750
   flops each against the target of about 1,500; sixteen chains of about
   1,500 cannot hold the design's 28,800 flops.
 - The top's tree builder runs without its own latency balancing, which
-  crashes on the mux-driven root; gate taps, leaf delays and the trunk
-  balance the tree instead.
+  crashes on the mux-driven root; gate taps, leaf delays, the leaf split
+  and the trunk balance the tree instead.
+- The slice's static drop peaks at its memory clock buffers, two of which
+  stand side by side at the logic band's lower edge (0.89% against 1%).
 - Mutant 27 (fabric clock mux select held in functional position) survives:
   the specification gives the fabric domain no effect at the ports in scan
   mode.
@@ -137,24 +136,27 @@ The full list, with figures, is `signoff/pending`.
 - Python reference model, cycle model and Murphi models (`make model`).
 - Full RTL of both levels, frozen at commit 678b9b1; the nine testbench runs
   pass at both levels, with 100% line and branch coverage.
-- Clock trees of both levels: memories on their slice's register leaves, the
+- `agu_slice` signs off: slice run N with its repair on the routed
+  database, SIGNOFF PASS with every check of the command (`runs/slice-route.rst`).
+  Each memory has a clock leaf buffer of its own beside its pin, on the
+  register tree (`flow/common/post_cts.tcl`), which took the slice's clock
+  slew from 82.7 to 27.1 ps; the repair stage
+  (`flow/common/eco_repair.tcl`, `make slice-eco`) fixed the last slew
+  pins and routes again from the kept guides.
+- Clock trees of both levels: memories on their slice's register tree, the
   top's trunk to the four slices at equal length, balanced to the slices'
   insertion delay; the tree builder's stacked clock cells spread
   (`flow/bootes_agu/clock_spread.tcl`).
 - The slice's port budgets derived from the top (`doc/budgets.rst`) stand in
   its constraints of both modes and in `signoff/agu_slice.toml`; sign-off's
   sdc check passes them.
-- `agu_slice` routed with no violation and streamed to GDS; its whole
-  sign-off run passes every check but electrical, slack and clocks (DRC,
-  LVS, antennas, drop, equivalence, gate-level simulation, crossings and
-  power among them).
 - `bootes_agu` routed with no router marker and streamed to GDS with the
-  slices' GDS (top run 16); its whole sign-off run passes 20 checks:
-  placement, macros, grid, routing, LVS, corners, parasitics, the
-  constraint checks, the gate-level bench, power, crossings, bench,
-  coverage and mutants among them, and its DRC and electrical checks find
-  nothing (the M7 straps over the slices drawn as pairs within the width
-  rule; slew margins after global routing).
+  slices' GDS (top run 17); its whole sign-off run passes 24 checks:
+  placement, macros, grid, routing, DRC, LVS, structure, equivalence, RTL,
+  corners, parasitics, the constraint checks, the gate-level bench, power,
+  crossings, bench, coverage and mutants among them. The port-buffer step
+  after global routing keeps each port on its own net, which ended run
+  16's doubly driven `tile_mask[0]`.
 - Repair after global routing at both levels
   (`flow/common/post_global_route.tcl`), with `scan_mode` freed for the
   slew repair.
@@ -165,9 +167,9 @@ The full list, with figures, is `signoff/pending`.
   its tied and unread ports under `[[allow]]` with the interface's reasons.
 - The project's own checks on both routed levels: four-state simulation (no
   control output unknown after reset), gather latency, scan shift through
-  all 16 chains, SLVT share, weight bus, the IR split and the top floorplan check pass,
-  each seen to fail on its bad input in `tests/cases/` (the top floorplan
-  check on a copy of top run 13 with one slice moved by 5.4 um).
+  all 16 chains, SLVT share, weight bus, the IR split and the top floorplan
+  check pass, each seen to fail on its bad input in `tests/cases/` (the top
+  floorplan check on a copy of top run 13 with one slice moved by 5.4 um).
 
 ## Tools
 
@@ -193,9 +195,9 @@ Run everything from the repository root. Results go to `build/`.
 | `make mutants`, `make coverage` | `signoff run --only mutants` and `--only coverage` at the top level |
 | `make slice-gp`, `make slice-place` | `agu_slice` through global placement, and through placement and repair |
 | `make slice-views` | abstract LEF and timing views of the placed slice, one corner a session |
-| `make slice-final`, `make slice-views-final` | `agu_slice` to GDS, and its views from the routed database |
+| `make slice-final`, `make slice-eco`, `make slice-views-final` | `agu_slice` to GDS, the repair on its routed database, and its views from the result |
 | `make top-synth`, `make top-place`, `make top-final` | `bootes_agu` synthesis, placement and the run to GDS |
-| `make signoff` | both levels to GDS from a clean checkout, `signoff run` at both levels and `make checks` (hours, outside CI) |
+| `make signoff` | both levels to GDS from a clean checkout (the slice with its repair), `signoff run` at both levels and `make checks` (about four hours, outside CI) |
 | `make checks` | the project's own checks on the routed databases, logged in `build/checks/` |
 | `make cases` | each own check on its bad inputs in `tests/cases/`, which it must fail |
 | `make pictures` | pictures of the routed layouts into `runs/pictures/` |
