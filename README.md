@@ -19,9 +19,9 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off** as a whole. `agu_slice` is: slice run N
-with its repair on the routed database gives **SIGNOFF PASS** (27 checks
-pass, none pending). `bootes_agu` (top run 17) routes with no router
+The design is **not signed off**: its partition is, its top level is not.
+`agu_slice` (slice run N with its repair on the routed database) gives
+**SIGNOFF PASS**, 27 checks passed and none pending. `bootes_agu` (top run 17) routes with no router
 marker, and its DRC, LVS, structure, equivalence and RTL checks pass (the
 netlist fault of run 16 is fixed); its sign-off run fails electrical on one
 pin (0.326 ns of slew at SS against 0.32) and leaves IR drop, slack (-0.9
