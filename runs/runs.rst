@@ -308,11 +308,11 @@ last column.
      - 9,232 of cells
      - ``top-route.rst``
    * - top 19 (leaf split, repaired slice's views)
-     - detailed routing, not finished in this record
+     - detailed routing; final report stopped (STA-1670)
      - +1.9 at global route
      - n/a
      - -6.0 at global route
      - 0
-     - running
+     - 0 after 9 iterations (846,166 um)
      - n/a
      - ``top-route.rst``

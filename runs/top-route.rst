@@ -911,3 +911,28 @@ builder's dummy loads (``clkload526``, an ``INVx4`` with its output open,
 on row 6's leaf; ``clkload467``, a ``BUFx2``, on row 10's; ``clkload8``, an
 ``INVx11``, on ``clknet_leaf_191_net918``, whose pins span 75 um). The
 split step should count such loads with the clock pins; not yet in a run.
+
+Detailed routing of run 19 reached no violation in nine iterations (2 h 43
+min on 8 threads, beside top run 17's routing and sign-off)::
+
+  [INFO DRT-0199]   Number of violations = 36649.
+  [INFO DRT-0199]   Number of violations = 8776.
+  [INFO DRT-0199]   Number of violations = 7662.
+  [INFO DRT-0199]   Number of violations = 407.
+  [INFO DRT-0199]   Number of violations = 39.
+  [INFO DRT-0199]   Number of violations = 5.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Wire length 846,166 um. The flow's final report then stopped on its own
+parasitics::
+
+  [ERROR STA-1670] build/bootes_agu/results/6_final.spef line 47887, syntax error
+
+at ``*47874 leaf_split_2_clknet_1_1__leaf_u_gather_u_entry_queue_g_row\_0\__row_clk_net``:
+the leaf split named its nets and buffers from the leaves' names, whose
+brackets are escaped, and kept the backslashes. No GDS was written and run
+19 was not signed off. The step now drops the backslashes (checked on run
+17's tree database: 136 split nets, none with a backslash); the fix is not
+yet in a run.

@@ -134,7 +134,10 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     set middle [expr {[llength $keyed] / 2}]
     set first [lmap item [lrange $keyed 0 [expr {$middle - 1}]] { lindex $item 1 }]
     set second [lmap item [lrange $keyed $middle end] { lindex $item 1 }]
-    set label [string map {. _ / _ [ _ ] _} [$net getName]]
+    # Names keep no escape: top run 19 named its second-pass nets with the
+    # backslashes of the escaped brackets, and the flow's final report then
+    # stopped on its own SPEF (STA-1670, syntax error).
+    set label [string map {\\ {} . _ / _ [ _ ] _} [$net getName]]
     set buffer [odb::dbInst_create $block [$driver getMaster] "leaf_split_${pass}_$label"]
     set half_net [odb::dbNet_create $block "leaf_split_${pass}_${label}_net"]
     $half_net setSigType CLOCK

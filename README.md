@@ -28,7 +28,9 @@ pin (0.326 ns of slew at SS against 0.32) and leaves IR drop, slack (-0.9
 ps setup, -5.9 ps hold), clocks (clock slew) and the levels check open.
 Top run 17 was built on slice run N's views before the slice's repair;
 top run 19, on the repaired slice's views and with the top's leaf split,
-was still in detailed routing when this file was written. The RTL is
+routed with no violation, but the flow's final report stopped on a net name
+that the leaf split wrote with backslashes, so it has no GDS and no
+sign-off (the step is fixed, not yet in a run). The RTL is
 frozen at commit 678b9b1; a later RTL change needs a reason from a report,
 a review or a failing test, recorded in `runs/`. The figures come from the
 RTL of commit 678b9b1 and the runs that each row names (`runs/runs.rst`):
@@ -98,8 +100,10 @@ The full list, with figures, is `signoff/pending`.
   `runs/top-route.rst`). The new step `flow/bootes_agu/leaf_split.tcl`
   cuts such leaves in two: at global route of top run 19, 12 pins stay over
   60 ps at SS (run 17: 105), on leaves that carry the tree builder's dummy
-  loads, which the step does not count yet. Top run 19 has not finished.
-  Port skew passes (42.8 ps).
+  loads, which the step does not count yet. Top run 19 routed with no
+  violation and stopped in the final report on the split nets' names
+  (backslashes kept from the escaped brackets; fixed in the step, not yet
+  in a run). Port skew passes (42.8 ps).
 - Levels: top run 17 is built on slice run N's views before the slice's
   repair, so its levels check reads a slice run that is not PASS. Top run
   19 is built on the repaired slice's views.
