@@ -106,7 +106,7 @@ does not hold exactly the four copies.
 Flat timing runs with ``scripts/flat_timing.sh``. It links the top's final
 netlist with the slice's netlist for every copy, reads the top's parasitics
 and the slice's once for each copy (``read_spef -path``), and times both
-modes at SS and FF with propagated clocks, the top's constraints and their
+modes at SS, TT and FF with propagated clocks, the top's constraints and their
 derates, and the 10% derate on the memories. A missing netlist or SPEF, or a
 loaded net without parasitics, ends the run in FAIL:
 

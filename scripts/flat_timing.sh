@@ -12,10 +12,10 @@ usage: scripts/flat_timing.sh [signoff|flow] [options]
   --slice-netlist FILE slice netlist
   --top-spef FILE      top parasitics, CORNER stands for the corner's name
   --slice-spef FILE    slice parasitics, read once for each copy
-  --corners LIST       corners (default "SS FF")
+  --corners LIST       corners (default "SS TT FF")
   --modes LIST         modes (default "func shift")
   --out DIR            reports and logs (default build/flat_timing)
-  --jobs N             sessions at a time, one thread each (default 4)
+  --jobs N             sessions at a time, one thread each (default 6)
   --ideal-clocks       time with ideal clocks, for a layout without a tree;
                        such a run ends in FAIL, since it is no sign-off figure
 EOF
@@ -58,10 +58,10 @@ case $source in
     exit 1
     ;;
 esac
-corners="SS FF"
+corners="SS TT FF"
 modes="func shift"
 out=build/flat_timing
-jobs=4
+jobs=6
 clocks=propagated
 limit=${FLAT_TIMEOUT:-3600}
 

@@ -121,6 +121,11 @@ export POST_GLOBAL_ROUTE_TCL  = flow/common/post_global_route.tcl
 export GRT_SETUP_MARGIN       = 25
 export GRT_SLEW_MARGIN        = 30
 export GRT_CAP_MARGIN         = 20
+# The incremental routes after each repair step may leave up to ten
+# congested global-route cells to the detailed router, which must then end
+# with no violation: top run 20's hold step, with twice as many split clock
+# leaves as run 19, stopped on three cells of overflow 1 at a slice corner.
+export GRT_OVERFLOW_LIMIT     = 10
 export ADDITIONAL_GDS         = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY        = fakeram.*|core_pll
 export CTS_LEAF_PORTS         = core_clk_out

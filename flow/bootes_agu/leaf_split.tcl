@@ -10,9 +10,9 @@
 # 45 um since its memories have leaves of their own, stay under 27 ps.
 #
 # Here each clock net driven by a buffer whose loads are all clock pins of
-# registers or clock gates, at least LEAF_SPLIT_LOADS of them (6 unless
-# set), spread over more than LEAF_SPLIT_SPAN um of half-perimeter (40
-# unless set), is cut in two along its longer side. The far half moves to
+# registers or clock gates, or dummy loads, at least LEAF_SPLIT_LOADS of
+# them (6 unless set), spread over more than LEAF_SPLIT_SPAN um of
+# half-perimeter (40 unless set), is cut in two along its longer side. The far half moves to
 # a new buffer of the same cell on the same parent net, so that every
 # register keeps its depth in the tree, and each buffer is placed at the
 # centre of its half. Halves still over the span are cut again, up to
@@ -30,9 +30,27 @@ proc leaf_split_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# an instance whose outputs drive nothing: the tree builder's dummy loads
+# (clkload*, an inverter or buffer that only adds capacitance to a leaf)
+proc leaf_split_dummy {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      incr outputs
+      if { [$iterm getNet] ne "NULL" } {
+        return 0
+      }
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
 # the clock pin loads of a leaf net, or an empty list when the net is no
-# leaf: a load that is not the clock pin of a register or clock gate, or a
-# port on the net
+# leaf: a load that is neither the clock pin of a register or clock gate nor
+# a dummy load, or a port on the net. Dummy loads count as loads and go
+# with the half in which they lie: top run 19 left its slowest leaves uncut
+# (106.4 ps at SS after global routing) because each carried one
+# (runs/top-route.rst, run 19).
 proc leaf_split_loads {net} {
   if { [llength [$net getBTerms]] } {
     return {}
@@ -45,6 +63,10 @@ proc leaf_split_loads {net} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if { [[$iterm getMTerm] getName] ne "CLK" } {
+      if { ![$master isBlock] && [leaf_split_dummy $inst] } {
+        lappend loads $iterm
+        continue
+      }
       return {}
     }
     # in this library only registers, latches and clock gates have a CLK pin

@@ -50,11 +50,42 @@ proc grt_report {label} {
   puts "post_grt: $label $count slew and capacitance violations"
 }
 
+# End an incremental global route. With GRT_OVERFLOW_LIMIT above 0 (0
+# unless set), the route may leave up to that many congested cells, each
+# listed in the step's congestion report, for the detailed router; above
+# it, or with 0, congestion stops the step as before. Top run 20's hold
+# step stopped on three cells of overflow 1 at the corner of a slice
+# (GRT-0116, runs/top-route.rst).
+proc grt_end_incremental {label} {
+  set report $::env(REPORTS_DIR)/congestion_post_$label.rpt
+  set limit [expr {[info exists ::env(GRT_OVERFLOW_LIMIT)] ? $::env(GRT_OVERFLOW_LIMIT) : 0}]
+  if { $limit <= 0 } {
+    global_route -end_incremental -congestion_report_file $report
+    return
+  }
+  file delete $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  set cells 0
+  if { [file exists $report] } {
+    set stream [open $report]
+    while { [gets $stream line] >= 0 } {
+      if { [string match "violation type:*" $line] } {
+        incr cells
+      }
+    }
+    close $stream
+  }
+  puts "post_grt: $label incremental route left $cells congested cells (limit $limit)"
+  if { $cells > $limit } {
+    error "post_grt: $label incremental route left $cells congested cells, over the limit of $limit"
+  }
+}
+
 # move the new and resized cells into legal places and route their nets again
 proc grt_legalize {label} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$label.rpt
+  grt_end_incremental $label
   check_placement -verbose
 }
 
@@ -176,7 +207,7 @@ if { "ports" in $steps } {
   }
   puts "post_grt: $buffered ports buffered"
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_ports.rpt
+  grt_end_incremental ports
   check_placement -verbose
   grt_report ports
 }
