@@ -316,3 +316,12 @@ last column.
      - 0 after 9 iterations (846,166 um)
      - n/a
      - ``top-route.rst``
+   * - top 20 (leaf split with dummy loads, repaired slice's views)
+     - final, whole sign-off run
+     - -28.9 (sign-off, SS func)
+     - -94.3
+     - -16.7 (FF func); -14.8 (FF shift)
+     - 0
+     - 0 after 10 iterations (850,405 um)
+     - 9,428.1 of cells
+     - ``top-route.rst``

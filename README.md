@@ -21,47 +21,47 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**: its partition is, its top level is not.
 `agu_slice` (slice run N with its repair on the routed database) gives
-**SIGNOFF PASS**, 27 checks passed and none pending. `bootes_agu` (top run 17) routes with no router
-marker, and its DRC, LVS, structure, equivalence and RTL checks pass (the
-netlist fault of run 16 is fixed); its sign-off run fails electrical on one
-pin (0.326 ns of slew at SS against 0.32) and leaves IR drop, slack (-0.9
-ps setup, -5.9 ps hold), clocks (clock slew) and the levels check open.
-Top run 17 was built on slice run N's views before the slice's repair;
-top run 19, on the repaired slice's views and with the top's leaf split,
-routed with no violation, but the flow's final report stopped on a net name
-that the leaf split wrote with backslashes, so it has no GDS and no
-sign-off (the step is fixed, not yet in a run). The RTL is
-frozen at commit 678b9b1; a later RTL change needs a reason from a report,
-a review or a failing test, recorded in `runs/`. The figures come from the
-RTL of commit 678b9b1 and the runs that each row names (`runs/runs.rst`):
-slice run N (flow of commit 8d94be8) with the repair stage of commit
-641e19d, and top run 17 (flow of commit 8d94be8, built on slice run N's
-views and GDS), judged by the sign-off configuration of this file's commit
-(the pending list changed, no limit); they were written into this file by
-the commit that records top run 17's sign-off. Rows that name older runs
-have not been measured again.
+**SIGNOFF PASS**, 27 checks passed and none pending. `bootes_agu` (top run
+20, on the repaired slice's views and GDS) routes with no router marker,
+and its DRC, LVS, structure, equivalence, RTL, clocks and levels checks
+pass; its sign-off run leaves slack (-28.9 ps setup at SS, -16.7 ps hold at
+FF, at the ports), electrical (5 pins over the slew limit at SS) and IR
+drop open. That run was judged against run 17's pending list, so it ends
+in FAIL on the clocks and levels rows, under which nothing fails any more;
+those rows are removed. The RTL is frozen at commit 678b9b1; a later RTL
+change needs a reason from a report, a review or a failing test, recorded
+in `runs/`. The figures come from the RTL of commit 678b9b1 and the runs
+that each row names (`runs/runs.rst`): slice run N (flow of commit
+8d94be8) with the repair stage of commit 641e19d, and top run 20 (flow of
+commit aa209fe, built on the repaired slice's views and GDS), judged by the
+sign-off configuration of this file's commit (the pending list changed, no
+limit); they were written into this file by the commit that records top
+run 20's sign-off. The slice was built before commit aa209fe, whose change
+to `flow/common/post_global_route.tcl` acts only where
+`GRT_OVERFLOW_LIMIT` is set (the top). Rows that name older runs have not
+been measured again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.632 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
 | Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL |
-| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 17 |
+| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 20 |
 | Mutants | 85% of all, 70% in control | 96.7%, 100% | `make mutants` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
 | Top balanced to the slices | gap as small as buffers allow | 12 trunk delay buffers; fabric tree 8 delay cells | top run 17, `runs/top-route.rst` |
-| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 55.4 ps at SS, 47.1 ps at FF | `scripts/clock_skew.tcl`, slice run N, top run 17 |
-| SLVT share | at most 35% of cells | 14.14% slice, 12.62% top, 13.54% design | `scripts/slvt_share.tcl`, slice run N, top run 17 |
-| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.85% slice, 1.94% top, 2.79% in all (sign-off's own analysis of the top: 2.93%, VSS 3.72%) | `scripts/ir_split.sh`, slice run N, top run 17 |
+| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 73.4 ps at SS, 59.6 ps at FF | `scripts/clock_skew.tcl`, slice run N with its repair, top run 20 |
+| SLVT share | at most 35% of cells | 14.07% slice, 12.42% top, 13.41% design | `scripts/slvt_share.tcl`, slice run N with its repair, top run 20 |
+| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.85% slice, 1.94% top, 2.80% in all (sign-off's own analysis of the top: 2.93%, VSS 3.72%) | `scripts/ir_split.sh`, slice run N with its repair, top run 20 |
 | Static IR drop, VDDPLL | 2% | 0.93% | same |
-| Flat timing, both routed levels with SPEF | WNS at least 0 | setup +13.6 ps at SS func; hold -5.9 ps at FF func, -0.5 ps at FF shift; TT not run | `scripts/flat_timing.sh`, slice run N, top run 17 |
+| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -24.8 ps at SS func; hold -14.8 ps at FF in both modes, -2.4 ps at TT | `scripts/flat_timing.sh`, slice run N with its repair, top run 20 |
 | Slice global route | no overflow | 0 | slice run N |
 | Slice detailed route | no violation | 0 after 12 iterations; 0 after 9 iterations of the repair's route from the kept guides (332,664 um) | slice run N, `runs/slice-route.rst` |
-| Top global route | no overflow | 0 (964,129 um) | top run 17 |
-| Top detailed route | no violation | 0 after 6 iterations (845,809 um) | top run 17, `runs/top-route.rst` |
-| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run N, top run 17 |
-| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 26 passed | slice run N with its repair on the routed database, `signoff run signoff/agu_slice.toml` |
+| Top global route | no overflow | 0 (969,392 um); the repair's incremental routes left 0 congested cells | top run 20 |
+| Top detailed route | no violation | 0 after 10 iterations (850,405 um) | top run 20, `runs/top-route.rst` |
+| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run N with its repair, top run 20 |
+| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 27 passed | slice run N with its repair on the routed database, `signoff run signoff/agu_slice.toml` |
 | Slice setup, worst of SS, TT, FF | WNS at least 0 | +22.5 ps at SS; TT +122.2, FF +169.3; shift at least +2.99 ns | same |
 | Slice hold, worst corner | at least 0 | +5.6 ps at FF in both modes; SS +35.1, TT +21.2 | same |
 | Slice slew | at most 0.32 ns | passes at every corner; every port meets a buffer | same |
@@ -70,53 +70,55 @@ have not been measured again.
 | Slice DRC, LVS | no violation | DRC and LVS pass | same |
 | Slice utilization | 53% +- 3 | 63.3% routed (3,919 of 6,190 um2) | `scripts/check_floorplan_slice.tcl`, slice run N with its repair |
 | Slice pin channels | at most 10 um | 7.49 um | same |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; failed electrical (one pin); open ir, slack, clocks, levels | top run 17, `signoff run signoff/bootes_agu.toml` |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; failed clocks, levels (only their stale pending rows); open ir, slack, electrical | top run 20, `signoff run signoff/bootes_agu.toml` |
 | Top DRC, LVS | no violation | DRC and LVS pass; structure, equivalence and RTL checks pass | same |
-| Top setup, worst corner | WNS at least 0 | -0.9 ps at SS func (1 endpoint, `noc_wr_data[242]`); TT +130.0, FF +185.6 | same |
-| Top hold, worst corner | at least 0 | -5.9 ps at FF in both modes (entry-queue row 10, on the slowest clock leaf); SS +0.9, TT +5.0 | same |
-| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 42.8 ps; clock slew 140.2 ps at TT at 62 pins | same |
-| Top slew | at most 0.32 ns | 0.326 ns at SS at one pin (`place17486/Y`); TT and FF pass | same |
+| Top setup, worst corner | WNS at least 0 | -28.9 ps at SS func (11 weight-bus inputs, `wt_in[58]`; 12 tile outputs at -16.7); TT +108.1, FF +161.0; shift at least +846.3 | same |
+| Top hold, worst corner | at least 0 | -16.7 ps at FF func (141 NoC write-data inputs), -14.8 ps at FF shift; TT -2.4 (one scan path), SS +7.1 | same |
+| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 43.4 ps at FF; clock slew 33.9 ps at TT | same |
+| Top slew | at most 0.32 ns | 0.345 ns at SS at 5 pins (worst `place17658/Y`); TT and FF pass | same |
 | Gate-level bench on the top's final netlist | every run passes | all pass | same |
 
 ### Open
 
 The full list, with figures, is `signoff/pending`.
 
-- Top electrical: one pin over the slew limit at SS, `place17486/Y` at
-  0.326 ns against 0.32 (top run 17); the repair after global routing
-  keeps 30% below the limit, and the routed wire still went over.
+- Top slack (top run 20): setup -28.9 ps at SS at 11 weight-bus inputs and
+  -16.7 ps at 12 tile outputs; hold -16.7 ps at FF at 141 NoC write-data
+  inputs, -14.8 ps in shift and -2.4 ps at TT at one scan path. The input
+  and output delays count from the register that `at_mean_arrival` picks,
+  whose clock arrives 42 ps after the registers' mean at SS; no register
+  lies near the mean at every corner, since the leaf balance
+  (`flow/bootes_agu/leaf_balance.tcl`) measures at SS only and the tree's
+  branches scale differently to FF. The flow's hold repair stops on the
+  NoC inputs (RSZ-0064), where a buffer for the FF miss costs more setup at
+  SS than the margins leave. The repair stage on the top's routed database
+  (`flow/run_bootes_agu.sh eco`) has not run. Run 17 missed by -0.9 and
+  -5.9 ps.
+- Top electrical: 5 pins over the slew limit at SS, worst `place17658/Y`
+  at 0.345 ns against 0.32 (top run 20); the repair after global routing
+  keeps 30% below the limit, and the routed wires still went over.
 - Top IR: sign-off's analysis gives VDD 2.93% (at `u_slice2`) and VSS
   3.72% (at the PLL, whose supply bumps take the VSS bump sites there)
   against 2%; `scripts/ir_split.sh` gives 1.94% for the top grid and
-  2.79% in all.
-- Top slack: setup -0.9 ps at SS at one `noc_wr_data` input; hold -5.9 ps
-  at FF in both modes at entry-queue row 10, whose clock leaf is the
-  slowest. The repair stage on the top's routed database
-  (`flow/run_bootes_agu.sh eco`) has not run.
-- Top clocks: clock slew 140.2 ps at TT at 62 entry-queue row register
-  pins (top run 16: 75.6 ps, 47 pins). The leaves of each row's gated clock
-  hold 12 to 16 registers over 55 to 78 um, routed mostly on M2 and M3, and
-  the wire sets the slew (`runs/probes/clock_leaf_sizing.tcl`,
-  `runs/top-route.rst`). The new step `flow/bootes_agu/leaf_split.tcl`
-  cuts such leaves in two: at global route of top run 19, 12 pins stay over
-  60 ps at SS (run 17: 105), on leaves that carry the tree builder's dummy
-  loads, which the step does not count yet. Top run 19 routed with no
-  violation and stopped in the final report on the split nets' names
-  (backslashes kept from the escaped brackets; fixed in the step, not yet
-  in a run). Port skew passes (42.8 ps).
-- Levels: top run 17 is built on slice run N's views before the slice's
-  repair, so its levels check reads a slice run that is not PASS. Top run
-  19 is built on the repaired slice's views.
-- Flat timing (slice run N, top run 17) at SS and FF: setup +13.6 ps, hold
-  -5.9 ps at FF func and -0.5 ps at FF shift. TT is not run by the script.
-- Port budgets derived again from both routed levels (slice run N, top
-  run 17) fail once: the scale-return outputs (`sc_ret_*`) must hold until
-  -4.97% of the period at `u_slice2/sc_ret_scale[6]` at FF, while the
-  slice's constraints assume -4%. The tightest late budget is the
-  shift-mode scan input, 63% at the top against the slice's 65%. The
-  committed budgets are still the tree-database estimates.
-- Clock skew across both levels: slice-boundary registers up to 55.4 ps
-  from their mean at SS against 46.9 (47.1 ps at FF).
+  2.80% in all. Grid variants drawn into run 17's database
+  (`runs/probes/top_grid_variants.tcl`) reach VDD 2.03% and VSS 2.89% with
+  a second M8 and M9 strap of each net in every pitch and 16 um bump pads;
+  those second straps sit 0.5 um apart, under the 1.0 um that the LEF asks
+  between wide wires, so the drawable grid holds less metal
+  (`runs/top-route.rst`, run 20).
+- Flat timing (slice run N with its repair, top run 20), now at SS, TT and
+  FF: setup -24.8 ps at SS func, hold -14.8 ps at FF in both modes and
+  -2.4 ps at TT.
+- Port budgets derived again from both routed levels: last derived on
+  slice run N (as routed) and top run 17, where they fail once: the
+  scale-return outputs (`sc_ret_*`) must hold until -4.97% of the period
+  at `u_slice2/sc_ret_scale[6]` at FF, while the slice's constraints
+  assume -4%. The tightest late budget is the shift-mode scan input, 63%
+  at the top against the slice's 65%. The committed budgets are still the
+  tree-database estimates.
+- Clock skew across both levels: slice-boundary registers up to 73.4 ps
+  from their mean at SS and 59.6 ps at FF against 46.9 (top run 20; run
+  17: 55.4 and 47.1).
 - The routed slice fills 63.3% of its rows against the plan's 53%; the
   tree step's hold buffers on the memory inputs (about 4,200) make most of
   the growth.
@@ -155,12 +157,18 @@ The full list, with figures, is `signoff/pending`.
   its constraints of both modes and in `signoff/agu_slice.toml`; sign-off's
   sdc check passes them.
 - `bootes_agu` routed with no router marker and streamed to GDS with the
-  slices' GDS (top run 17); its whole sign-off run passes 24 checks:
+  slices' GDS (top run 20); its whole sign-off run passes 24 checks:
   placement, macros, grid, routing, DRC, LVS, structure, equivalence, RTL,
   corners, parasitics, the constraint checks, the gate-level bench, power,
-  crossings, bench, coverage and mutants among them. The port-buffer step
-  after global routing keeps each port on its own net, which ended run
-  16's doubly driven `tile_mask[0]`.
+  crossings, bench, coverage and mutants among them, and every item of
+  clocks and levels. The port-buffer step after global routing keeps each
+  port on its own net, which ended run 16's doubly driven `tile_mask[0]`.
+- Top clock slew: 33.9 ps at TT, no pin over 60 ps (top run 17: 140.2 ps
+  at 62 pins). The leaf split (`flow/bootes_agu/leaf_split.tcl`) cuts
+  every register leaf over 40 um, dummy loads counted, into halves on
+  sibling buffers; port skew 43.4 ps against 46.9.
+- Top levels: top run 20 is built on the views and GDS of the signed-off
+  slice (slice run N with its repair).
 - Repair after global routing at both levels
   (`flow/common/post_global_route.tcl`), with `scan_mode` freed for the
   slew repair.
