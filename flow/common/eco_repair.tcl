@@ -10,7 +10,8 @@
 #      session of its own (extracting in this session left the detailed
 #      router with 2,849 broken nets), and the constraints against them;
 #   2. buffer the output ports that the scan chains left driven by a flop;
-#   3. repair slew, capacitance and fanout, then setup and hold;
+#   3. repair slew, capacitance and fanout, then setup and hold, the last
+#      hold misses with plain buffers;
 #   4. legalize the new and resized cells alone, the rest locked;
 #   5. take the wires off every net whose pins changed and route again,
 #      incrementally, then place the filler cells again.
@@ -207,6 +208,23 @@ set slew_sized [eco_size_slew_drivers $report_dir]
 eco_say "$slew_sized slew drivers sized up"
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 10
+
+# A hold buffer costs about three times its fast-corner delay at the slow
+# corner. Where the repair stops with misses left because each one would
+# break setup there (RSZ-0064; top run 20's NoC inputs, with 80 ps of
+# setup slack and two hold buffers already), plain buffers, which cost
+# about twice their fast delay, take the rest.
+set hold_left 0
+foreach name [sta::get_scenes] {
+  if { [sta::worst_slack -scene $name -min] < 0 } {
+    set hold_left 1
+  }
+}
+if { $hold_left } {
+  eco_say "hold misses left after the hold buffers, repaired with plain buffers"
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing_helper -hold -max_buffer_percent 10
+}
 
 # 4. Legalize the new and resized cells alone.
 set locked {}
