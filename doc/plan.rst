@@ -760,7 +760,14 @@ Power
 A slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
 The top adds M7 straps over the whole die, joined to the slices' M6 pins, and
 an M8 and M9 mesh fed from VDD and VSS bumps on a regular array of about
-40 um. The grid leaves the PLL area open. ``VDDPLL`` is a separate net at core
+40 um. In every 10 um of the mesh each net has a 2 um strap, the widest
+that M8 allows, and a 1 um strap beside it, 1 um from its neighbours, the
+spacing that M8 and M9 ask beside a wire of 1 um or wider. Each bump is a
+16 um pad that takes every M9 strap of its net under it. The bumps
+alternate between VDD and VSS like a checkerboard. The bottom row, which
+loses the PLL's site and its two neighbours to the PLL and its VDDPLL
+bumps, takes the other parity, so that VSS keeps bumps two sites from the
+PLL. The grid leaves the PLL area open. ``VDDPLL`` is a separate net at core
 voltage, fed from two bumps next to the PLL and routed on its own straps to
 the PLL's supply pins. The PLL shares VSS with the core.
 

@@ -34,6 +34,13 @@ set ::fp(bump_pitch) 40.0
 set ::fp(mesh_pitch) 10.0
 set ::fp(mesh_pair) 5.0
 set ::fp(mesh_width) 2.0
+# A third strap in each pitch, 1 um wide, beside the wide strap of its net
+# and 1 um from both neighbours, the spacing that M8 and M9 ask beside a
+# wire of 1 um and wider. It adds half the metal of each net.
+set ::fp(mesh_side_width) 1.0
+set ::fp(mesh_side_gap) 1.0
+# Each bump is a 16 um square pad over the M9 straps of its net
+set ::fp(bump_pad) 16.0
 
 proc fp_um {dbu} {
   return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]

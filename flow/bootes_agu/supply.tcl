@@ -214,7 +214,7 @@ foreach side {left right} {
       set clear 1
       foreach span $keep_clear {
         lassign $span c0 c1
-        if {$y0 < $c1 + 0.2 && $y1 > $c0 - 0.2} {
+        if {$y0 < $c1 + 1.0 && $y1 > $c0 - 1.0} {
           set clear 0
         }
       }
@@ -294,9 +294,107 @@ foreach net_name {VDD VSS} {
 }
 puts "Supply over the slices: $slice_straps M7 straps of $slice_strap_w um, $::fp(m7_slice_count) a pitch"
 
+# Narrow M8 and M9 straps beside the wide ones. The grid generator leaves a
+# second strap set on the same layer out without a message, at any spacing
+# tried from 1.0 to 1.2 um, so they are drawn here. Each long strap gets a
+# narrow one in the gap toward the other net, where it clears the other
+# net, VDDPLL and the PLL keep-out by the wide-metal spacing and crosses a
+# strap of its net on the other mesh layer, with vias to those crossings and
+# to its M7 straps.
+proc supply_near {a b gap} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 + $gap && $bx0 < $ax1 + $gap && $ay0 < $by1 + $gap && $by0 < $ay1 + $gap}]
+}
+proc supply_pin_boxes {net_name layer_name} {
+  set boxes {}
+  set bterm [[ord::get_db_block] findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [fp_um [$box xMin]] [fp_um [$box yMin]] [fp_um [$box xMax]] [fp_um [$box yMax]]]
+      }
+    }
+  }
+  return $boxes
+}
+set side_shift [expr {$::fp(mesh_width) + $::fp(mesh_side_gap)}]
+set side_clear [expr {$::fp(mesh_side_gap) - 0.01}]
+set keepout_box [list $::fp(keepout_x0) 0.0 $::fp(keepout_x1) $::fp(keepout_y1)]
+foreach net_name {VDD VSS} {
+  set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  set wire [supply_wire $net_name]
+  set wide_m8 [supply_boxes $net_name M8]
+  set wide_m9 [supply_boxes $net_name M9]
+  foreach layer {M8 M9} {
+    set narrow($layer) {}
+    set blocked [concat [supply_boxes $other $layer] [supply_boxes VDDPLL $layer] \
+      [supply_pin_boxes VDDPLL $layer] [list $keepout_box]]
+    foreach strap [supply_boxes $net_name $layer] {
+      lassign $strap x0 y0 x1 y1
+      if {$layer eq "M9"} {
+        if {$y1 - $y0 < 50.0} continue
+        set box [list [expr {$x0 + $side_shift}] $y0 [expr {$x0 + $side_shift + $::fp(mesh_side_width)}] $y1]
+      } else {
+        if {$x1 - $x0 < 50.0} continue
+        set box [list $x0 [expr {$y0 + $side_shift}] $x1 [expr {$y0 + $side_shift + $::fp(mesh_side_width)}]]
+      }
+      set clear 1
+      foreach shape $blocked {
+        if {[supply_near $box $shape $side_clear]} {
+          set clear 0
+          break
+        }
+      }
+      set crossing [expr {$layer eq "M8" ? $wide_m9 : $wide_m8}]
+      set crosses 0
+      foreach shape $crossing {
+        if {[supply_near $box $shape 0.0]} {
+          set crosses 1
+          break
+        }
+      }
+      if {!$clear || !$crosses} continue
+      supply_rect $wire $layer {*}$box
+      lappend narrow($layer) $box
+    }
+  }
+
+  # vias where a new strap crosses a strap of its net
+  set pairs [list \
+    $narrow(M9) [concat $wide_m8 $narrow(M8)] VIA89 0.228 \
+    $narrow(M8) $wide_m9 VIA89 0.228 \
+    $narrow(M8) [supply_boxes $net_name M7] VIA78 0.08]
+  set cuts 0
+  foreach {upper lower via pitch} $pairs {
+    foreach a $upper {
+      foreach b $lower {
+        if {![supply_near $a $b 0.0]} continue
+        lassign $a ax0 ay0 ax1 ay1
+        lassign $b bx0 by0 bx1 by1
+        supply_vias $wire $via [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] \
+          [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] $pitch
+        incr cuts
+      }
+    }
+  }
+  puts "Narrow mesh straps of $net_name: [llength $narrow(M8)] on M8, [llength $narrow(M9)] on M9, $cuts via arrays"
+}
+
 # VDD and VSS bumps on the 40 um array, alternating like a checkerboard. The
 # site over the PLL has none, and its two neighbours are the VDDPLL bumps.
+# That leaves the bottom row short of ground near the PLL, where the VSS drop
+# peaked in top run 20, so the bottom row takes the other parity: VSS on the
+# sites two columns from the PLL.
 set bumps 0
+set pad_shapes 0
+set half_pad [expr {$::fp(bump_pad) / 2.0}]
+foreach net {VDD VSS} {
+  set m9($net) [supply_boxes $net M9]
+}
 for {set column -20} {$column <= 20} {incr column} {
   set x [expr {$::fp(bump_x0) + $column * $::fp(bump_pitch)}]
   if {$x < 20.0 || $x > $::fp(die_w) - 20.0} continue
@@ -304,10 +402,35 @@ for {set column -20} {$column <= 20} {incr column} {
     set y [expr {$::fp(bump_y0) + $row * $::fp(bump_pitch)}]
     if {$y > $::fp(die_h) - 8.0} continue
     if {$row == 0 && abs($column) <= 1} continue
-    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-    set strap_x [expr {$x + ($net eq "VDD" ? -1 : 1) * $::fp(mesh_pair) / 2.0}]
-    supply_bump $net $strap_x $y $::fp(mesh_width) 16.0
+    set parity [expr {$column + $row + ($row == 0 ? 1 : 0)}]
+    set net [expr {$parity % 2 == 0 ? "VDD" : "VSS"}]
+
+    # the pad's pin takes every M9 strap of its net under it
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+      $bterm setSigType [[$block findNet $net] getSigType]
+      $bterm setIoType INOUT
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set shapes 0
+    foreach strap $m9($net) {
+      lassign $strap sx0 sy0 sx1 sy1
+      set cx0 [expr {max($sx0, $x - $half_pad)}]
+      set cx1 [expr {min($sx1, $x + $half_pad)}]
+      set cy0 [expr {max($sy0, $y - $half_pad)}]
+      set cy1 [expr {min($sy1, $y + $half_pad)}]
+      if {$cx1 - $cx0 < 0.5 || $cy1 - $cy0 < 0.5} continue
+      odb::dbBox_create $bpin [$tech findLayer M9] \
+        [expr {round($cx0 * $dbu)}] [expr {round($cy0 * $dbu)}] [expr {round($cx1 * $dbu)}] [expr {round($cy1 * $dbu)}]
+      incr shapes
+    }
+    if {$shapes == 0} {
+      utl::error FLW 9034 [format "No %s strap on M9 under the bump at %.1f %.1f." $net $x $y]
+    }
+    $bpin setPlacementStatus FIRM
     incr bumps
+    incr pad_shapes $shapes
   }
 }
-puts "Placed $bumps VDD and VSS bumps on a $::fp(bump_pitch) um array"
+puts "Placed $bumps VDD and VSS bumps on a $::fp(bump_pitch) um array, $pad_shapes pad shapes on M9"

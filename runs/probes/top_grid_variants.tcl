@@ -4,12 +4,14 @@
 # One-off probe behind the grid figures of top run 20 in runs/top-route.rst;
 # not part of the flow. Three changes, each switched by its variable:
 #   MESH=1 (default)  a second M8 and M9 strap of each net in every 10 um
-#                     pitch, 2.5 um beside each long strap, where it clears
+#                     pitch, SHIFT um (2.5) beside each long strap and
+#                     NEW_WIDTH um wide (the old strap's width), where it clears
 #                     the PLL keep-out and the other nets, with VIA89 to the
 #                     crossing mesh straps and VIA78 onto the M7 straps
 #   PAD=1             each bump is a 16 um square pad: every M9 strap of its
 #                     net under the pad (0.5 um of width or more) becomes a
 #                     shape of its pin, so that sign-off feeds the net there
+#   FILL_ROW0=1       the two empty array sites beside the PLL get VSS bumps
 #   SWAP_ROW0=1       the bump row through the PLL takes the other parity:
 #                     VSS on the sites two and four columns from the PLL,
 #                     VDD on those three columns away
@@ -85,6 +87,7 @@ proc cross {a b} {
 }
 set keepout [list [expr {$::fp(keepout_x0) - 0.5}] 0 [expr {$::fp(keepout_x1) + 0.5}] [expr {$::fp(keepout_y1) + 0.5}]]
 set shift [expr {[info exists ::env(SHIFT)] ? $::env(SHIFT) : 2.5}]
+set new_width [expr {[info exists ::env(NEW_WIDTH)] ? $::env(NEW_WIDTH) : 0}]
 set m7_pitch_via [expr {[info exists ::env(M7_VIAS)] ? $::env(M7_VIAS) : 1}]
 foreach layer {M8 M9} {
   set blocked($layer) [concat [boxes_of VDDPLL $layer] [pin_boxes VDDPLL $layer] [list $keepout]]
@@ -102,10 +105,10 @@ foreach net {VDD VSS} {
       lassign $r x0 y0 x1 y1
       if {$layer eq "M9"} {
         if {$y1 - $y0 < 50} continue
-        set s [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]
+        set s [list [expr {$x0 + $shift}] $y0 [expr {$new_width > 0 ? $x0 + $shift + $new_width : $x1 + $shift}] $y1]
       } else {
         if {$x1 - $x0 < 50} continue
-        set s [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
+        set s [list $x0 [expr {$y0 + $shift}] $x1 [expr {$new_width > 0 ? $y0 + $shift + $new_width : $y1 + $shift}]]
       }
       set bad 0
       foreach b [concat $blocked($layer) [boxes_of $other $layer] [pin_boxes $other $layer]] {
@@ -160,6 +163,21 @@ if {[info exists ::env(SWAP_ROW0)] && $::env(SWAP_ROW0)} {
     incr moved
   }
   puts "swap_row0: $moved bumps to the other net"
+}
+# Optional: the two array sites beside the PLL, which the flow leaves empty
+# although the VDDPLL bumps sit in the PLL's ring, get bumps of their parity
+# (VSS)
+if {[info exists ::env(FILL_ROW0)] && $::env(FILL_ROW0)} {
+  foreach column {-1 1} {
+    set net [expr {(abs($column) % 2) == 0 ? "VDD" : "VSS"}]
+    set x [expr {$::fp(bump_x0) + $column * $::fp(bump_pitch) + ($net eq "VDD" ? -2.5 : 2.5)}]
+    set bterm [$block findBTerm $net]
+    set nb [odb::dbBPin_create $bterm]
+    odb::dbBox_create $nb [[ord::get_db_tech] findLayer M9] [expr {round(($x - 1.0) * $dbu)}] [expr {round(($::fp(bump_y0) - 8.0) * $dbu)}] \
+      [expr {round(($x + 1.0) * $dbu)}] [expr {round(($::fp(bump_y0) + 8.0) * $dbu)}]
+    $nb setPlacementStatus FIRM
+    puts "fill_row0: $net bump at [format %.1f $x] [format %.1f $::fp(bump_y0)]"
+  }
 }
 # Bump pads: each bump's 16 um square feeds every M9 strap of its net under it
 if {$pad} {
