@@ -15,7 +15,7 @@ TOP_BUILD := build/bootes_agu
 
 .PHONY: help ci ci-function ci-layout bench mutants coverage model \
         slice-synth slice-gp slice-legal slice-place slice-views \
-        slice-final slice-eco slice-views-final top-synth top-place top-final \
+        slice-final slice-eco slice-views-final top-synth top-place top-final top-eco \
         signoff-slice signoff-top \
         early early-slice early-top \
         check-floorplan check-floorplan-placed \
@@ -93,6 +93,14 @@ top-place:
 top-final:
 	$(ALONE) NUM_CORES=$(NUM_CORES) flow/run_bootes_agu.sh finish
 
+# Repair on the top's routed database (flow/common/eco_repair.tcl), from
+# 5_route.odb each time, with the flow's extraction: the setup, hold and slew
+# misses that only the routed wires show (top run 20: -31.0 ps of setup at
+# SS, -17.6 ps of hold at FF, 5 slew pins). Only the changed nets are routed
+# again (ECO_REROUTE changed in the run script).
+top-eco:
+	$(ALONE) flow/run_bootes_agu.sh eco
+
 # whole sign-off runs, the slice first, since the top's levels check reads it
 signoff-slice:
 	$(SIGNOFF) run signoff/agu_slice.toml -j $(SIGNOFF_JOBS) --out $(OUT)/agu_slice
@@ -108,6 +116,7 @@ signoff:
 	$(MAKE) slice-eco
 	$(MAKE) slice-views-final
 	$(MAKE) top-final
+	$(MAKE) top-eco
 	$(MAKE) -k signoff-slice signoff-top checks
 
 # the project's own checks on the routed databases, each logged with its

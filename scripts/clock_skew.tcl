@@ -53,17 +53,21 @@ if {[setting SKEW_WORKER ""] ne ""} {
     if {[$block getName] ne $level} {
       error "$odb_file holds [$block getName], not $level"
     }
+    # At the top a trunk buffer drives the slice's clock pin, not the
+    # constraints' port driver, and set_drive 0 leaves that driving cell in
+    # place (80 ps at SS in every slice register). The slice is therefore
+    # timed with its constraints in their timing-view form, which sets no
+    # driving cell, as its views are written.
     set sdc [file rootname $odb_file].sdc
+    if {$level eq "agu_slice"} {
+      set ::env(SLICE_TIMING_VIEW) 1
+      set ::clock_tree_built 1
+      set sdc [setting SKEW_SLICE_SDC flow/sdc/agu_slice_func.sdc]
+    }
     read_sdc $sdc
 
     # Time the tree without on-chip variation
     unset_timing_derate
-
-    # At the top a trunk buffer drives the slice's clock pin, not the
-    # constraints' port driver, which would add 75 ps to every slice register.
-    if {$level eq "agu_slice"} {
-      set_drive 0 [get_ports clk]
-    }
     set clock [get_clocks -quiet core_clk]
     if {$clock eq "" || ![get_property $clock is_propagated]} {
       error "core_clk is not propagated in $sdc, so the database has no clock tree"
