@@ -51,7 +51,7 @@ been measured again.
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
 | Top balanced to the slices | gap as small as buffers allow | 12 trunk delay buffers; fabric tree 8 delay cells | top run 17, `runs/top-route.rst` |
-| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 73.4 ps at SS, 59.6 ps at FF | `scripts/clock_skew.tcl`, slice run N with its repair, top run 20 |
+| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 41.8 ps at SS, 42.4 ps at FF | `scripts/clock_skew.tcl` of commit 7d1acf5, slice run N with its repair, top run 20 |
 | SLVT share | at most 35% of cells | 14.07% slice, 12.42% top, 13.41% design | `scripts/slvt_share.tcl`, slice run N with its repair, top run 20 |
 | Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.85% slice, 1.94% top, 2.80% in all (sign-off's own analysis of the top: 2.93%, VSS 3.72%) | `scripts/ir_split.sh`, slice run N with its repair, top run 20 |
 | Static IR drop, VDDPLL | 2% | 0.93% | same |
@@ -84,28 +84,25 @@ The full list, with figures, is `signoff/pending`.
 
 - Top slack (top run 20): setup -28.9 ps at SS at 11 weight-bus inputs and
   -16.7 ps at 12 tile outputs; hold -16.7 ps at FF at 141 NoC write-data
-  inputs, -14.8 ps in shift and -2.4 ps at TT at one scan path. The input
-  and output delays count from the register that `at_mean_arrival` picks,
-  whose clock arrives 42 ps after the registers' mean at SS; no register
-  lies near the mean at every corner, since the leaf balance
-  (`flow/bootes_agu/leaf_balance.tcl`) measures at SS only and the tree's
-  branches scale differently to FF. The flow's hold repair stops on the
-  NoC inputs (RSZ-0064), where a buffer for the FF miss costs more setup at
-  SS than the margins leave. The repair stage on the top's routed database
-  (`flow/run_bootes_agu.sh eco`) has not run. Run 17 missed by -0.9 and
-  -5.9 ps.
+  inputs, -14.8 ps in shift and -2.4 ps at TT at one scan path. The flow's
+  extraction of the routed database reads the same misses (-31.0 and
+  -17.6 ps), so the repair after global routing, not the constraints, left
+  them: routing moved the ports' paths by about 30 ps, and the hold repair
+  stopped on the NoC inputs (RSZ-0064), where one more hold buffer breaks
+  setup at SS. The repair stage on the routed database
+  (`make top-eco`) now ends with plain buffers where hold buffers cannot
+  serve; its result on run 20 is not yet signed off.
 - Top electrical: 5 pins over the slew limit at SS, worst `place17658/Y`
   at 0.345 ns against 0.32 (top run 20); the repair after global routing
   keeps 30% below the limit, and the routed wires still went over.
-- Top IR: sign-off's analysis gives VDD 2.93% (at `u_slice2`) and VSS
-  3.72% (at the PLL, whose supply bumps take the VSS bump sites there)
-  against 2%; `scripts/ir_split.sh` gives 1.94% for the top grid and
-  2.80% in all. Grid variants drawn into run 17's database
-  (`runs/probes/top_grid_variants.tcl`) reach VDD 2.03% and VSS 2.89% with
-  a second M8 and M9 strap of each net in every pitch and 16 um bump pads;
-  those second straps sit 0.5 um apart, under the 1.0 um that the LEF asks
-  between wide wires, so the drawable grid holds less metal
-  (`runs/top-route.rst`, run 20).
+- Top IR: sign-off's analysis of top run 20 gives VDD 2.93% (at
+  `u_slice2`) and VSS 3.72% (at the PLL) against 2%;
+  `scripts/ir_split.sh` gives 1.94% for the top grid and 2.80% in all.
+  The flow's grid now adds a 1 um strap beside each 2 um M8 and M9 strap,
+  16 um bump pads and a bottom bump row of the other parity; drawn into
+  run 20's database it gives VDD 2.25% and VSS 3.01% (sign-off's ir check,
+  `runs/top-route.rst`). It is not yet in a routed run. At 2.9 W/mm2 from a
+  40 um checkerboard with straps of at most 2 um, neither net reaches 2%.
 - Flat timing (slice run N with its repair, top run 20), now at SS, TT and
   FF: setup -24.8 ps at SS func, hold -14.8 ps at FF in both modes and
   -2.4 ps at TT.
@@ -116,9 +113,6 @@ The full list, with figures, is `signoff/pending`.
   assume -4%. The tightest late budget is the shift-mode scan input, 63%
   at the top against the slice's 65%. The committed budgets are still the
   tree-database estimates.
-- Clock skew across both levels: slice-boundary registers up to 73.4 ps
-  from their mean at SS and 59.6 ps at FF against 46.9 (top run 20; run
-  17: 55.4 and 47.1).
 - The routed slice fills 63.3% of its rows against the plan's 53%; the
   tree step's hold buffers on the memory inputs (about 4,200) make most of
   the growth.
@@ -177,6 +171,13 @@ The full list, with figures, is `signoff/pending`.
   qualified by the register crossing's synchronised request and
   acknowledge; the scan inputs as `other`, taken on the reason alone), and
   its tied and unread ports under `[[allow]]` with the interface's reasons.
+- Clock skew across both levels: the slice-boundary registers of slice run
+  N with its repair and top run 20 lie within 41.8 ps of their mean at SS
+  and 42.4 ps at FF (window 46.9). The check's earlier figures (73.4 and
+  59.6 ps) counted the slice constraints' port driving cell into every
+  slice register, about 80 ps at SS, because `set_drive 0` leaves a
+  driving cell in place; the slice is now timed with its constraints in
+  their timing-view form, as its views are written.
 - The project's own checks on both routed levels: four-state simulation (no
   control output unknown after reset), gather latency, scan shift through
   all 16 chains, SLVT share, weight bus, the IR split and the top floorplan
@@ -208,8 +209,8 @@ Run everything from the repository root. Results go to `build/`.
 | `make slice-gp`, `make slice-place` | `agu_slice` through global placement, and through placement and repair |
 | `make slice-views` | abstract LEF and timing views of the placed slice, one corner a session |
 | `make slice-final`, `make slice-eco`, `make slice-views-final` | `agu_slice` to GDS, the repair on its routed database, and its views from the result |
-| `make top-synth`, `make top-place`, `make top-final` | `bootes_agu` synthesis, placement and the run to GDS |
-| `make signoff` | both levels to GDS from a clean checkout (the slice with its repair), `signoff run` at both levels and `make checks` (about four hours, outside CI) |
+| `make top-synth`, `make top-place`, `make top-final`, `make top-eco` | `bootes_agu` synthesis, placement, the run to GDS and the repair on its routed database |
+| `make signoff` | both levels to GDS from a clean checkout (both with their repair), `signoff run` at both levels and `make checks` (about four hours, outside CI) |
 | `make checks` | the project's own checks on the routed databases, logged in `build/checks/` |
 | `make cases` | each own check on its bad inputs in `tests/cases/`, which it must fail |
 | `make pictures` | pictures of the routed layouts into `runs/pictures/` |
