@@ -325,3 +325,12 @@ last column.
      - 0 after 10 iterations (850,405 um)
      - 9,428.1 of cells
      - ``top-route.rst``
+   * - top 20 with the repair on its routed database (commit 032d1e5)
+     - final, whole sign-off run
+     - -33.4 (sign-off, SS func)
+     - -256.1
+     - +9.4 (FF, both modes)
+     - 0
+     - 0 after 5 iterations of the changed nets' route (852,808 um)
+     - 9,466.2 of cells
+     - ``top-route.rst``

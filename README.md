@@ -22,45 +22,41 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 The design is **not signed off**: its partition is, its top level is not.
 `agu_slice` (slice run N with its repair on the routed database) gives
 **SIGNOFF PASS**, 27 checks passed and none pending. `bootes_agu` (top run
-20, on the repaired slice's views and GDS) routes with no router marker,
-and its DRC, LVS, structure, equivalence, RTL, clocks and levels checks
-pass; its sign-off run leaves slack (-28.9 ps setup at SS, -16.7 ps hold at
-FF, at the ports), electrical (5 pins over the slew limit at SS) and IR
-drop open. That run was judged against run 17's pending list, so it ends
-in FAIL on the clocks and levels rows, under which nothing fails any more;
-those rows are removed. The RTL is frozen at commit 678b9b1; a later RTL
+20 with the repair on its routed database, `make top-eco`) gives
+**SIGNOFF OPEN**: 26 checks pass, DRC, LVS, clocks and levels among them,
+and hold is met at every corner and mode. Open are slack (setup -33.4 ps
+at SS at 34 weight-bus inputs), electrical (2 pins behind one repair
+buffer) and IR drop. The RTL is frozen at commit 678b9b1; a later RTL
 change needs a reason from a report, a review or a failing test, recorded
 in `runs/`. The figures come from the RTL of commit 678b9b1 and the runs
 that each row names (`runs/runs.rst`): slice run N (flow of commit
 8d94be8) with the repair stage of commit 641e19d, and top run 20 (flow of
-commit aa209fe, built on the repaired slice's views and GDS), judged by the
-sign-off configuration of this file's commit (the pending list changed, no
-limit); they were written into this file by the commit that records top
-run 20's sign-off. The slice was built before commit aa209fe, whose change
-to `flow/common/post_global_route.tcl` acts only where
-`GRT_OVERFLOW_LIMIT` is set (the top). Rows that name older runs have not
-been measured again.
+commit aa209fe, built on the repaired slice's views and GDS) with the
+repair stage of commit 032d1e5, judged by the sign-off configuration and
+the checks of this file's commit. The top grid of commit 68f6598 is not
+yet in a routed run. Rows that name older runs have not been measured
+again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.632 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
 | Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL |
-| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 20 |
+| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 20 with its repair |
 | Mutants | 85% of all, 70% in control | 96.7%, 100% | `make mutants` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
 | Top balanced to the slices | gap as small as buffers allow | 12 trunk delay buffers; fabric tree 8 delay cells | top run 17, `runs/top-route.rst` |
-| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 41.8 ps at SS, 42.4 ps at FF | `scripts/clock_skew.tcl` of commit 7d1acf5, slice run N with its repair, top run 20 |
-| SLVT share | at most 35% of cells | 14.07% slice, 12.42% top, 13.41% design | `scripts/slvt_share.tcl`, slice run N with its repair, top run 20 |
-| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.85% slice, 1.94% top, 2.80% in all (sign-off's own analysis of the top: 2.93%, VSS 3.72%) | `scripts/ir_split.sh`, slice run N with its repair, top run 20 |
+| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 41.6 ps at SS, 42.2 ps at FF | `scripts/clock_skew.tcl`, slice run N with its repair, top run 20 with its repair |
+| SLVT share | at most 35% of cells | 14.07% slice, 12.34% top, 13.37% design | `scripts/slvt_share.tcl`, slice run N with its repair, top run 20 with its repair |
+| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.85% slice, 1.94% top, 2.80% in all (sign-off's own analysis of the top: 2.93%, VSS 3.74%) | `scripts/ir_split.sh`, slice run N with its repair, top run 20 with its repair |
 | Static IR drop, VDDPLL | 2% | 0.93% | same |
-| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -24.8 ps at SS func; hold -14.8 ps at FF in both modes, -2.4 ps at TT | `scripts/flat_timing.sh`, slice run N with its repair, top run 20 |
+| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -28.6 ps at SS func; every other corner and mode passes, hold at least +9.4 ps | `scripts/flat_timing.sh`, slice run N with its repair, top run 20 with its repair |
 | Slice global route | no overflow | 0 | slice run N |
 | Slice detailed route | no violation | 0 after 12 iterations; 0 after 9 iterations of the repair's route from the kept guides (332,664 um) | slice run N, `runs/slice-route.rst` |
 | Top global route | no overflow | 0 (969,392 um); the repair's incremental routes left 0 congested cells | top run 20 |
-| Top detailed route | no violation | 0 after 10 iterations (850,405 um) | top run 20, `runs/top-route.rst` |
-| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run N with its repair, top run 20 |
+| Top detailed route | no violation | 0 after 10 iterations (850,405 um); 0 after 5 iterations of the repair's route of its changed nets (852,808 um) | top run 20 with its repair, `runs/top-route.rst` |
+| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run N with its repair, top run 20 with its repair |
 | Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 27 passed | slice run N with its repair on the routed database, `signoff run signoff/agu_slice.toml` |
 | Slice setup, worst of SS, TT, FF | WNS at least 0 | +22.5 ps at SS; TT +122.2, FF +169.3; shift at least +2.99 ns | same |
 | Slice hold, worst corner | at least 0 | +5.6 ps at FF in both modes; SS +35.1, TT +21.2 | same |
@@ -70,31 +66,27 @@ been measured again.
 | Slice DRC, LVS | no violation | DRC and LVS pass | same |
 | Slice utilization | 53% +- 3 | 63.3% routed (3,919 of 6,190 um2) | `scripts/check_floorplan_slice.tcl`, slice run N with its repair |
 | Slice pin channels | at most 10 um | 7.49 um | same |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; failed clocks, levels (only their stale pending rows); open ir, slack, electrical | top run 20, `signoff run signoff/bootes_agu.toml` |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open ir, slack, electrical | top run 20 with its repair, `signoff run signoff/bootes_agu.toml` |
 | Top DRC, LVS | no violation | DRC and LVS pass; structure, equivalence and RTL checks pass | same |
-| Top setup, worst corner | WNS at least 0 | -28.9 ps at SS func (11 weight-bus inputs, `wt_in[58]`; 12 tile outputs at -16.7); TT +108.1, FF +161.0; shift at least +846.3 | same |
-| Top hold, worst corner | at least 0 | -16.7 ps at FF func (141 NoC write-data inputs), -14.8 ps at FF shift; TT -2.4 (one scan path), SS +7.1 | same |
-| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 43.4 ps at FF; clock slew 33.9 ps at TT | same |
-| Top slew | at most 0.32 ns | 0.345 ns at SS at 5 pins (worst `place17658/Y`); TT and FF pass | same |
+| Top setup, worst corner | WNS at least 0 | -33.4 ps at SS func (34 weight-bus inputs, `wt_in[226]`; outputs +6.6); TT +138.8, FF +222.9; shift at least +846 | same |
+| Top hold, worst corner | at least 0 | +9.4 ps at FF in both modes; TT +10.4, SS +10.4 | same |
+| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 43.6 ps at FF; clock slew 33.9 ps at TT | same |
+| Top slew, capacitance | at most 0.32 ns, Liberty limits | 0.563 ns at SS at 2 pins behind the repair buffer `wire30263` (23.9 fF against 23.04) | same |
 | Gate-level bench on the top's final netlist | every run passes | all pass | same |
 
 ### Open
 
 The full list, with figures, is `signoff/pending`.
 
-- Top slack (top run 20): setup -28.9 ps at SS at 11 weight-bus inputs and
-  -16.7 ps at 12 tile outputs; hold -16.7 ps at FF at 141 NoC write-data
-  inputs, -14.8 ps in shift and -2.4 ps at TT at one scan path. The flow's
-  extraction of the routed database reads the same misses (-31.0 and
-  -17.6 ps), so the repair after global routing, not the constraints, left
-  them: routing moved the ports' paths by about 30 ps, and the hold repair
-  stopped on the NoC inputs (RSZ-0064), where one more hold buffer breaks
-  setup at SS. The repair stage on the routed database
-  (`make top-eco`) now ends with plain buffers where hold buffers cannot
-  serve; its result on run 20 is not yet signed off.
-- Top electrical: 5 pins over the slew limit at SS, worst `place17658/Y`
-  at 0.345 ns against 0.32 (top run 20); the repair after global routing
-  keeps 30% below the limit, and the routed wires still went over.
+- Top slack (top run 20 with its repair): setup -33.4 ps at SS at 34
+  weight-bus inputs, each behind three hold buffers, the last put in by
+  the repair's hold pass, which judged its new net by a wire-load model
+  and kept 5 ps of setup that the routed wire took. Every other corner and
+  mode passes, hold by +9.4 ps or more (run 20: -28.9 and -16.7 ps). A
+  second repair, keeping 20 ps of setup, runs on this result.
+- Top electrical: 2 pins over the slew limit at SS (0.563 ns at
+  `u_wt_station2.q[266]/SI`) and one over its capacitance limit, both at
+  the repair buffer `wire30263` (run 20: 5 pins, 0.345 ns).
 - Top IR: sign-off's analysis of top run 20 gives VDD 2.93% (at
   `u_slice2`) and VSS 3.72% (at the PLL) against 2%;
   `scripts/ir_split.sh` gives 1.94% for the top grid and 2.80% in all.
@@ -103,9 +95,9 @@ The full list, with figures, is `signoff/pending`.
   run 20's database it gives VDD 2.25% and VSS 3.01% (sign-off's ir check,
   `runs/top-route.rst`). It is not yet in a routed run. At 2.9 W/mm2 from a
   40 um checkerboard with straps of at most 2 um, neither net reaches 2%.
-- Flat timing (slice run N with its repair, top run 20), now at SS, TT and
-  FF: setup -24.8 ps at SS func, hold -14.8 ps at FF in both modes and
-  -2.4 ps at TT.
+- Flat timing (slice run N with its repair, top run 20 with its repair):
+  setup -28.6 ps at SS func, at the same weight-bus inputs; hold passes
+  everywhere.
 - Port budgets derived again from both routed levels: last derived on
   slice run N (as routed) and top run 17, where they fail once: the
   scale-return outputs (`sc_ret_*`) must hold until -4.97% of the period
@@ -151,7 +143,7 @@ The full list, with figures, is `signoff/pending`.
   its constraints of both modes and in `signoff/agu_slice.toml`; sign-off's
   sdc check passes them.
 - `bootes_agu` routed with no router marker and streamed to GDS with the
-  slices' GDS (top run 20); its whole sign-off run passes 24 checks:
+  slices' GDS (top run 20); with its repair, its whole sign-off run passes 26 checks:
   placement, macros, grid, routing, DRC, LVS, structure, equivalence, RTL,
   corners, parasitics, the constraint checks, the gate-level bench, power,
   crossings, bench, coverage and mutants among them, and every item of
@@ -171,9 +163,13 @@ The full list, with figures, is `signoff/pending`.
   qualified by the register crossing's synchronised request and
   acknowledge; the scan inputs as `other`, taken on the reason alone), and
   its tied and unread ports under `[[allow]]` with the interface's reasons.
+- Top hold: the repair on the routed database (`make top-eco`) ends with
+  plain buffers where hold buffers would break setup at SS, and met hold
+  at every corner and mode of top run 20 (+9.4 ps at FF), the NoC inputs
+  and the scan path that missed at TT included.
 - Clock skew across both levels: the slice-boundary registers of slice run
-  N with its repair and top run 20 lie within 41.8 ps of their mean at SS
-  and 42.4 ps at FF (window 46.9). The check's earlier figures (73.4 and
+  N with its repair and top run 20 with its repair lie within 41.6 ps of
+  their mean at SS and 42.2 ps at FF (window 46.9). The check's earlier figures (73.4 and
   59.6 ps) counted the slice constraints' port driving cell into every
   slice register, about 80 ps at SS, because `set_drive 0` leaves a
   driving cell in place; the slice is now timed with its constraints in
