@@ -98,13 +98,13 @@ The full list, with figures, is `signoff/pending`.
 - Flat timing (slice run N with its repair, top run 20 with its repair):
   setup -28.6 ps at SS func, at the same weight-bus inputs; hold passes
   everywhere.
-- Port budgets derived again from both routed levels: last derived on
-  slice run N (as routed) and top run 17, where they fail once: the
-  scale-return outputs (`sc_ret_*`) must hold until -4.97% of the period
-  at `u_slice2/sc_ret_scale[6]` at FF, while the slice's constraints
-  assume -4%. The tightest late budget is the shift-mode scan input, 63%
-  at the top against the slice's 65%. The committed budgets are still the
-  tree-database estimates.
+- Port budgets derived again from both routed levels (slice run N with its
+  repair, top run 20 with its repair) fail once: the scale-return outputs
+  (`sc_ret_*`) must hold until -5.56% of the period at
+  `u_slice3/sc_ret_scale[7]` at FF, while the slice's constraints assume
+  -4% (top run 17: -4.97%). The tightest late budget is the shift-mode
+  scan input, 62% at the top against the slice's 65%. The committed
+  budgets are still the tree-database estimates.
 - The routed slice fills 63.3% of its rows against the plan's 53%; the
   tree step's hold buffers on the memory inputs (about 4,200) make most of
   the growth.
