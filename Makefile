@@ -97,9 +97,12 @@ top-final:
 # 5_route.odb each time, with the flow's extraction: the setup, hold and slew
 # misses that only the routed wires show (top run 20: -31.0 ps of setup at
 # SS, -17.6 ps of hold at FF, 5 slew pins). Only the changed nets are routed
-# again (ECO_REROUTE changed in the run script).
+# again (ECO_REROUTE changed in the run script). A second pass on the first's
+# result keeps 20 ps of setup, because the first pass's hold buffers, judged
+# by wire-load models, lost up to 41 ps to their routed wires.
 top-eco:
 	$(ALONE) flow/run_bootes_agu.sh eco
+	$(ALONE) flow/run_bootes_agu.sh eco ECO_INPUT=6_final.odb SETUP_SLACK_MARGIN=20
 
 # whole sign-off runs, the slice first, since the top's levels check reads it
 signoff-slice:

@@ -334,3 +334,12 @@ last column.
      - 0 after 5 iterations of the changed nets' route (852,808 um)
      - 9,466.2 of cells
      - ``top-route.rst``
+   * - top 20 with a second repair on the first's result (``SETUP_SLACK_MARGIN=20``)
+     - final, whole sign-off run
+     - -13.6 (sign-off, SS func)
+     - -13.6
+     - +9.2 (FF func)
+     - 0
+     - 0 after 7 iterations of the changed nets' route (853,619 um)
+     - 9,481.5 of cells
+     - ``top-route.rst``

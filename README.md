@@ -22,17 +22,17 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 The design is **not signed off**: its partition is, its top level is not.
 `agu_slice` (slice run N with its repair on the routed database) gives
 **SIGNOFF PASS**, 27 checks passed and none pending. `bootes_agu` (top run
-20 with the repair on its routed database, `make top-eco`) gives
-**SIGNOFF OPEN**: 26 checks pass, DRC, LVS, clocks and levels among them,
-and hold is met at every corner and mode. Open are slack (setup -33.4 ps
-at SS at 34 weight-bus inputs), electrical (2 pins behind one repair
-buffer) and IR drop. The RTL is frozen at commit 678b9b1; a later RTL
+20 with the two repair passes on its routed database, `make top-eco`)
+gives **SIGNOFF OPEN**: 26 checks pass, DRC, LVS, clocks and levels among
+them, and hold is met at every corner and mode. Open are slack (setup
+-13.6 ps at SS at one weight-bus input), electrical (2 pins at 0.363 ns
+behind one repair buffer) and IR drop. The RTL is frozen at commit 678b9b1; a later RTL
 change needs a reason from a report, a review or a failing test, recorded
 in `runs/`. The figures come from the RTL of commit 678b9b1 and the runs
 that each row names (`runs/runs.rst`): slice run N (flow of commit
 8d94be8) with the repair stage of commit 641e19d, and top run 20 (flow of
 commit aa209fe, built on the repaired slice's views and GDS) with the
-repair stage of commit 032d1e5, judged by the sign-off configuration and
+repair passes of this file's commit (stage of commit 032d1e5), judged by the sign-off configuration and
 the checks of this file's commit. The top grid of commit 68f6598 is not
 yet in a routed run. Rows that name older runs have not been measured
 again.
@@ -42,21 +42,21 @@ again.
 | Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.632 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
 | Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL |
-| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 20 with its repair |
+| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 20 with its repairs |
 | Mutants | 85% of all, 70% in control | 96.7%, 100% | `make mutants` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
 | Top balanced to the slices | gap as small as buffers allow | 12 trunk delay buffers; fabric tree 8 delay cells | top run 17, `runs/top-route.rst` |
-| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 41.6 ps at SS, 42.2 ps at FF | `scripts/clock_skew.tcl`, slice run N with its repair, top run 20 with its repair |
-| SLVT share | at most 35% of cells | 14.07% slice, 12.34% top, 13.37% design | `scripts/slvt_share.tcl`, slice run N with its repair, top run 20 with its repair |
-| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.85% slice, 1.94% top, 2.80% in all (sign-off's own analysis of the top: 2.93%, VSS 3.74%) | `scripts/ir_split.sh`, slice run N with its repair, top run 20 with its repair |
-| Static IR drop, VDDPLL | 2% | 0.93% | same |
-| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -28.6 ps at SS func; every other corner and mode passes, hold at least +9.4 ps | `scripts/flat_timing.sh`, slice run N with its repair, top run 20 with its repair |
+| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 41.6 ps at SS, 42.1 ps at FF | `scripts/clock_skew.tcl`, slice run N with its repair, top run 20 with its repairs |
+| SLVT share | at most 35% of cells | 14.07% slice, 12.55% top, 13.46% design | `scripts/slvt_share.tcl`, slice run N with its repair, top run 20 with its repairs |
+| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.85% slice, 1.94% top, 2.80% in all (sign-off's own analysis of the top: 2.93%, VSS 3.75%) | `scripts/ir_split.sh`, slice run N with its repair, top run 20 with its first repair |
+| Static IR drop, VDDPLL | 2% | 0.93% (sign-off: 1.88%) | same |
+| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -6.3 ps at SS func; every other corner and mode passes, hold at least +10.0 ps | `scripts/flat_timing.sh`, slice run N with its repair, top run 20 with its repairs |
 | Slice global route | no overflow | 0 | slice run N |
 | Slice detailed route | no violation | 0 after 12 iterations; 0 after 9 iterations of the repair's route from the kept guides (332,664 um) | slice run N, `runs/slice-route.rst` |
 | Top global route | no overflow | 0 (969,392 um); the repair's incremental routes left 0 congested cells | top run 20 |
-| Top detailed route | no violation | 0 after 10 iterations (850,405 um); 0 after 5 iterations of the repair's route of its changed nets (852,808 um) | top run 20 with its repair, `runs/top-route.rst` |
-| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run N with its repair, top run 20 with its repair |
+| Top detailed route | no violation | 0 after 10 iterations (850,405 um); 0 after 5 and 7 iterations of the two repairs' routes of their changed nets (853,619 um) | top run 20 with its repairs, `runs/top-route.rst` |
+| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run N with its repair, top run 20 with its repairs |
 | Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 27 passed | slice run N with its repair on the routed database, `signoff run signoff/agu_slice.toml` |
 | Slice setup, worst of SS, TT, FF | WNS at least 0 | +22.5 ps at SS; TT +122.2, FF +169.3; shift at least +2.99 ns | same |
 | Slice hold, worst corner | at least 0 | +5.6 ps at FF in both modes; SS +35.1, TT +21.2 | same |
@@ -66,27 +66,27 @@ again.
 | Slice DRC, LVS | no violation | DRC and LVS pass | same |
 | Slice utilization | 53% +- 3 | 63.3% routed (3,919 of 6,190 um2) | `scripts/check_floorplan_slice.tcl`, slice run N with its repair |
 | Slice pin channels | at most 10 um | 7.49 um | same |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open ir, slack, electrical | top run 20 with its repair, `signoff run signoff/bootes_agu.toml` |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open ir, slack, electrical | top run 20 with its repairs, `signoff run signoff/bootes_agu.toml` |
 | Top DRC, LVS | no violation | DRC and LVS pass; structure, equivalence and RTL checks pass | same |
-| Top setup, worst corner | WNS at least 0 | -33.4 ps at SS func (34 weight-bus inputs, `wt_in[226]`; outputs +6.6); TT +138.8, FF +222.9; shift at least +846 | same |
-| Top hold, worst corner | at least 0 | +9.4 ps at FF in both modes; TT +10.4, SS +10.4 | same |
-| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 43.6 ps at FF; clock slew 33.9 ps at TT | same |
-| Top slew, capacitance | at most 0.32 ns, Liberty limits | 0.563 ns at SS at 2 pins behind the repair buffer `wire30263` (23.9 fF against 23.04) | same |
+| Top setup, worst corner | WNS at least 0 | -13.6 ps at SS func (1 weight-bus input, `wt_in[124]`; outputs +8.8); TT +134.7, FF +217.1; shift at least +846 | same |
+| Top hold, worst corner | at least 0 | +9.2 ps at FF func, +10.0 in shift; TT +10.4, SS +10.4 | same |
+| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 43.5 ps at FF; clock slew 33.9 ps at TT | same |
+| Top slew, capacitance | at most 0.32 ns, Liberty limits | 0.363 ns at SS at 2 pins behind the repair buffer `wire30746`; capacitance passes | same |
 | Gate-level bench on the top's final netlist | every run passes | all pass | same |
 
 ### Open
 
 The full list, with figures, is `signoff/pending`.
 
-- Top slack (top run 20 with its repair): setup -33.4 ps at SS at 34
-  weight-bus inputs, each behind three hold buffers, the last put in by
-  the repair's hold pass, which judged its new net by a wire-load model
-  and kept 5 ps of setup that the routed wire took. Every other corner and
-  mode passes, hold by +9.4 ps or more (run 20: -28.9 and -16.7 ps). A
-  second repair, keeping 20 ps of setup, runs on this result.
-- Top electrical: 2 pins over the slew limit at SS (0.563 ns at
-  `u_wt_station2.q[266]/SI`) and one over its capacitance limit, both at
-  the repair buffer `wire30263` (run 20: 5 pins, 0.345 ns).
+- Top slack (top run 20 with its two repairs): setup -13.6 ps at SS at one
+  weight-bus input (`wt_in[124]`), behind a hold buffer that the second
+  pass's hold step judged by a wire-load model with 20 ps of setup in
+  hand; the routed wire took more. Every other corner and mode passes,
+  hold by +9.2 ps or more (run 20: -28.9 and -16.7 ps; first repair:
+  -33.4 ps at 34 inputs).
+- Top electrical: 2 pins over the slew limit at SS (0.363 ns at
+  `u_wt_station2.q[266]/SI` and its driver, the repair buffer
+  `wire30746`); run 20: 5 pins, 0.345 ns.
 - Top IR: sign-off's analysis of top run 20 gives VDD 2.93% (at
   `u_slice2`) and VSS 3.72% (at the PLL) against 2%;
   `scripts/ir_split.sh` gives 1.94% for the top grid and 2.80% in all.
@@ -95,11 +95,11 @@ The full list, with figures, is `signoff/pending`.
   run 20's database it gives VDD 2.25% and VSS 3.01% (sign-off's ir check,
   `runs/top-route.rst`). It is not yet in a routed run. At 2.9 W/mm2 from a
   40 um checkerboard with straps of at most 2 um, neither net reaches 2%.
-- Flat timing (slice run N with its repair, top run 20 with its repair):
-  setup -28.6 ps at SS func, at the same weight-bus inputs; hold passes
+- Flat timing (slice run N with its repair, top run 20 with its repairs):
+  setup -6.3 ps at SS func, at the weight-bus inputs; hold passes
   everywhere.
 - Port budgets derived again from both routed levels (slice run N with its
-  repair, top run 20 with its repair) fail once: the scale-return outputs
+  repair, top run 20 with its first repair) fail once: the scale-return outputs
   (`sc_ret_*`) must hold until -5.56% of the period at
   `u_slice3/sc_ret_scale[7]` at FF, while the slice's constraints assume
   -4% (top run 17: -4.97%). The tightest late budget is the shift-mode
@@ -165,11 +165,11 @@ The full list, with figures, is `signoff/pending`.
   its tied and unread ports under `[[allow]]` with the interface's reasons.
 - Top hold: the repair on the routed database (`make top-eco`) ends with
   plain buffers where hold buffers would break setup at SS, and met hold
-  at every corner and mode of top run 20 (+9.4 ps at FF), the NoC inputs
+  at every corner and mode of top run 20 (+9.2 ps at FF), the NoC inputs
   and the scan path that missed at TT included.
 - Clock skew across both levels: the slice-boundary registers of slice run
-  N with its repair and top run 20 with its repair lie within 41.6 ps of
-  their mean at SS and 42.2 ps at FF (window 46.9). The check's earlier figures (73.4 and
+  N with its repair and top run 20 with its repairs lie within 41.6 ps of
+  their mean at SS and 42.1 ps at FF (window 46.9). The check's earlier figures (73.4 and
   59.6 ps) counted the slice constraints' port driving cell into every
   slice register, about 80 ps at SS, because `set_drive 0` leaves a
   driving cell in place; the slice is now timed with its constraints in
@@ -205,7 +205,7 @@ Run everything from the repository root. Results go to `build/`.
 | `make slice-gp`, `make slice-place` | `agu_slice` through global placement, and through placement and repair |
 | `make slice-views` | abstract LEF and timing views of the placed slice, one corner a session |
 | `make slice-final`, `make slice-eco`, `make slice-views-final` | `agu_slice` to GDS, the repair on its routed database, and its views from the result |
-| `make top-synth`, `make top-place`, `make top-final`, `make top-eco` | `bootes_agu` synthesis, placement, the run to GDS and the repair on its routed database |
+| `make top-synth`, `make top-place`, `make top-final`, `make top-eco` | `bootes_agu` synthesis, placement, the run to GDS and the two repair passes on its routed database |
 | `make signoff` | both levels to GDS from a clean checkout (both with their repair), `signoff run` at both levels and `make checks` (about four hours, outside CI) |
 | `make checks` | the project's own checks on the routed databases, logged in `build/checks/` |
 | `make cases` | each own check on its bad inputs in `tests/cases/`, which it must fail |
