@@ -73,9 +73,12 @@ slice-final:
 # Repair on the routed database (flow/common/eco_repair.tcl), from
 # 5_route.odb each time, with the flow's extraction: the slew misses that
 # only the routed wires show (slice run N: 6 pins at SS). Every signal wire
-# is routed again from the kept guides (ECO_REROUTE guides).
+# is routed again from the kept guides (ECO_REROUTE guides). A second pass
+# on the first's result takes the misses that the first pass's own wires
+# leave (slice run P: 4 slew pins at SS and -1.0 ps of hold at FF).
 slice-eco:
 	$(ALONE) flow/run_agu_slice.sh eco ECO_REROUTE=guides
+	$(ALONE) flow/run_agu_slice.sh eco ECO_REROUTE=guides ECO_INPUT=6_final.odb
 
 slice-views-final:
 	$(ALONE) VIEW_SOURCE=6_final NUM_CORES=$(NUM_CORES) flow/run_agu_slice.sh views

@@ -192,12 +192,16 @@ figure where the routed top takes more, so no constraint that the slice
 was closed against is loosened. Slice run N, built against the tree
 estimates, signs off against the widened figures.
 
-The write inputs fail. The routed top takes up to 48.2% of the period at
-``wr_data[8]`` of ``u_slice3``, where the slice is built for 43%. Against
-49%, slice run N misses setup by 32 ps at ``wr_data[181]``, so the write
-budget stays at 43% until a slice run is built to 49%. Flat timing, which
-times both levels together, passes on these paths, so the design as
-routed has the time; only the split between the levels is off.
+The write inputs failed. The routed top takes up to 48.2% of the period at
+``wr_data[8]`` of ``u_slice3``, where slice run N is built for 43%, and
+against 49% slice run N misses setup by 32 ps at ``wr_data[181]``. Flat
+timing, which times both levels together, passes on these paths, so the
+design as routed has the time and only the split between the levels was
+off. The slice is now built for 50%, one point above the derived budget,
+because its new outline makes the die 15 um taller and lengthens the
+write broadcast to the upper slices. Slice run P meets setup against it
+by +17.7 ps at SS. The derivation on slice run P and the top built on
+its views is still to be run.
 
 Until this run the script merged the catch-all ``"*"`` entry (65%) into
 every group and passed groups that the top overran. It now holds each
@@ -211,8 +215,9 @@ give each group its ``-min`` and ``-max``, and ``signoff/agu_slice.toml``
 holds the same figures as the entries below, ahead of a ``"*"`` entry that
 keeps the first guess of 65% for the scan ports in ``func`` and the
 functional ports in ``shift``, where nothing captures them. The slice runs
-from J on are built against the tree estimates, and slice run N signs off
-against the widened figures.
+from J to N are built against the tree estimates, slice run N signs off
+against the widened figures, and slice run P is built and signs off
+against them with the write inputs at 50%.
 
 .. code-block:: toml
 
@@ -224,7 +229,7 @@ against the widened figures.
    [[timing.port]]
    name = ["wr_*"]
    modes = ["func"]
-   input_pct = [-1, 43]
+   input_pct = [-1, 50]
 
    [[timing.port]]
    name = ["rd_*"]

@@ -735,9 +735,9 @@ M7, and M8 and M9 carry only the supply mesh.
 The weight bus passes through three stations of flops without reset, so
 ``wt_out`` equals ``wt_in`` three core clock edges earlier on each bit. It
 splits into two halves that pass left and right of the PLL keep-out. The
-keep-out leaves about 12 um of spine on each side, and about 960 signals from
-the bottom edge (weight bus, NoC write, token list, AHB and scan) pass
-through these two gaps. They offer about 1,540 vertical tracks on M3, M5 and
+keep-out leaves about 16.6 um of spine on each side, and about 960 signals
+from the bottom edge (weight bus, NoC write, token list, AHB and scan) pass
+through these two gaps. They offer about 2,130 vertical tracks on M3, M5 and
 M7 together, which makes the gaps the most crowded part of the spine.
 
 The PLL abstract is 40 x 40 um with an obstruction on all routing layers
@@ -830,48 +830,49 @@ the ports against the testbench's own model and check ``wt_out`` against
 Sizes from the first synthesis
 ==============================
 
-The figures below are first-cut estimates. They are replaced by the figures of
-run synth-1, and the floorplan, the scan chains and ``REORDER_DEPTH`` are set
-from them. Run synth-1 synthesized the slice at depth 6 with 7-bit tags and
-four exponent entries. ``REORDER_DEPTH`` has been set from it, and the
-remaining figures are filled in from the flow.
+The first-cut figures below were estimates. Run synth-1 settled
+``REORDER_DEPTH``, and the outline is sized from the cell area that the
+routed slice needs, which is about a fifth more than placement gives,
+because of the clock tree, the hold buffers on the memory inputs and the
+repair after routing. The right-hand column gives the figures that the
+present floorplan is built from.
 
-.. list-table:: Sizes from the first synthesis
+.. list-table:: Sizes from the first synthesis and the routed runs
    :header-rows: 1
    :widths: 24 40 16 20
 
    * - Size
      - Derivation
      - First cut
-     - Run synth-1
+     - Present
    * - Slice cell area A
-     - synthesized area with taps, buffers and clock tree
+     - routed cell area with taps, buffers and clock tree
      - 3,600 um2
-     - to be filled from run synth-1
+     - 3,919 um2 (slice run N, routed)
    * - Slice blocked area B
      - 12 macros (12,640 um2) with channels and halos
      - 16,950 um2
-     - to be filled from run synth-1
+     - 16,278 um2
    * - Slice width W
      - 4 x (2 x 16.72 + channel) + margins
      - 166 um
-     - to be filled from run synth-1
+     - 165.92 um (channel 7.49 um)
    * - Slice height H
-     - (A / 0.53 + B) / W
+     - (A / 0.53 + B) / core width + margins
      - 143 um
-     - to be filled from run synth-1
+     - 146.92 um
    * - Die height
      - 2 H + 2 x 15
      - 316 um
-     - to be filled from run synth-1
+     - 323.84 um
    * - Spine width
      - 1.3 x die height - 2 W
      - 80 um
-     - to be filled from run synth-1
+     - 89.2 um
    * - Die width
-     - 2 W + spine width
+     - 2 W + spine width, in whole sites
      - 412 um
-     - to be filled from run synth-1
+     - 421.09 um
    * - ``REORDER_DEPTH``
      - 6 or 7, nearest the planned size
      - 6
@@ -883,20 +884,20 @@ remaining figures are filled in from the flow.
    * - Slice cells
      - synthesized count
      - 24,000
-     - 15,115 at depth 6 including the 12 macros (14,745 um2, of which
-       about 2,100 um2 standard cells)
+     - 15,115 at depth 6 including the 12 macros (run synth-1); 15,834
+       standard cells at depth 7 (slice run P)
    * - Top cells
      - synthesized count
      - 16,000
-     - to be filled from run synth-1
+     - 44,388
    * - Slice flops per chain
      - slice flops / 3
      - about 1,400
-     - to be filled from run synth-1
+     - 1,492 (4,475 flops)
    * - Top flops per chain
      - top flops / 4
      - about 2,600
-     - to be filled from run synth-1
+     - 2,750 (11,001 flops)
 
 The first-cut slice flop estimate, made for depth 6 and 7-bit tags, is about
 4,100, mostly the reorder FIFO (6 x 262 bits), the scale queue (32 x 39

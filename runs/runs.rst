@@ -361,3 +361,12 @@ last column.
      - 0
      - 3,896.5 of cells
      - ``slice-route.rst``
+   * - slice P (outline for 53%, write inputs at 50%), two repair passes
+     - final, whole sign-off run: SIGNOFF PASS
+     - +17.7 (sign-off, SS func)
+     - 0
+     - +13.7 (FF, both modes)
+     - 0
+     - 0 after 8 iterations, and after each repair's route from the kept guides (325,821 um); DRC and LVS pass
+     - 3,898.1 of cells (52.8%)
+     - ``slice-route.rst``

@@ -607,3 +607,85 @@ repair on the routed database fixed on slice run N, but here that repair
 The committed budget stays at 43%, and the probe's database is not used
 by the top. A slice run built to 49% needs its repair to route, and the
 top built again on its views.
+
+Slice run P: the outline for 53% and the routed write budget
+============================================================
+
+Slice run N filled 63.3% of its rows against the plan's 53%. The outline had
+been sized from the placed cell area (about 3,240 um2), and the tree, the
+hold buffers on the memory inputs and the repair after routing add about a
+fifth to it. The slice is now 28 rows taller (165.92 x 146.92 um), sized for
+53% with run N's routed area of 3,919 um2, and the spine is widened to
+89.2 um so that the die keeps a width of 1.3 times its height (421.09 x
+323.84 um). The same run takes the write inputs at 50% of the period, one
+point above the 49% that the routed top 20 called for, since the taller
+die lengthens the write broadcast to the upper slices.
+
+The flow ran unchanged otherwise (``make slice-final``, 4 threads, 39
+minutes to GDS). Global routing ended without overflow (368,576 um), and
+the repair after it reported::
+
+  post_grt: design, worst of both corners:
+  worst slack max 41.0
+  worst slack min 2.1
+
+Detailed routing ended with no violation after 8 iterations (325,617 um).
+With the wider band, the repair on the routed database routed from the
+kept guides, where the probe built to 49% in the old outline had stopped
+with GRT-0232. One pass left a hold miss and four slew pins, so ``make
+slice-eco`` now runs a second pass on the first's result:
+
+.. table:: Repair on the routed database, flow extraction
+
+   ============  ==========  ==========  ==========
+   Figure        Routed      First pass  Second pass
+   ============  ==========  ==========  ==========
+   Setup, SS     -7.6 ps     +14.0 ps    +14.7 ps
+   Hold, FF      +9.6 ps     -1.0 ps     +13.7 ps
+   Slew misses   58          4           0
+   New cells                 67          23
+   ============  ==========  ==========  ==========
+
+The -7.6 ps at ``wr_bank[1]`` came from a hold buffer (HB4xp67, 274 ps)
+behind a long input wire at 0.38 ns of slew. The first pass's slew repair
+fixed the wire, and its hold buffers on ``wr_scale[5]`` fell 1 ps short
+once routed.
+
+The whole sign-off run on the result (``signoff run
+signoff/agu_slice.toml -j 4 --record``, 14 minutes)::
+
+  SIGNOFF PASS agu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. table:: Slice run N and slice run P, sign-off figures
+
+   ===========================  ==============  ==============
+   Figure                       Run N, repair   Run P, two passes
+   ===========================  ==============  ==============
+   Outline                      165.92 x 139.36 165.92 x 146.92
+   Write inputs built for       43%             50%
+   Utilization, routed          63.3%           52.8%
+   Setup, SS func               +22.5 ps        +17.7 ps
+   Setup, TT / FF               +122.2 / +169.3 +135.0 / +178.8
+   Hold, FF                     +5.6 ps         +13.7 ps
+   Hold, SS / TT                +35.1 / +21.2   +27.6 / +22.5
+   Static IR drop               0.89%           0.83% (VSS)
+   Clock skew, port skew        41.9, 24.5 ps   29.7, 14.7 ps
+   Wire length                  332,664 um      325,821 um
+   Cell area                    3,896.5 um2     3,898.1 um2
+   ===========================  ==============  ==============
+
+The worst setup path is now ``wr_data[246]``, built for the wider write
+budget. The floorplan check on the routed database reads::
+
+  pass utilization 52.8% (3925 um2 of cells over 7428 um2; rows hold 7401 um2), target 53% +- 3
+
+Before the tree the same check reads 43.3%. It now scales a placed area by
+this run's growth from placement to routing (3,217 to 3,925 um2, a ratio
+of 1.22) and holds the projection, 52.8%, to the target, so that CI, which
+stops at placement, judges the outline as it will be routed. The case
+``floorplan_slice_large_flops`` (every scan flop at four times the drive)
+fails it at 59.3%.
+
+Not yet run on slice run P: the port budget derivation, flat timing, the
+clock skew across both levels and the IR split, which need the top built
+on its views (top run 22).

@@ -228,6 +228,24 @@ foreach row [$block getRows] {
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set message [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2; rows hold %.0f um2), target %.0f%% +- %.0f" \
   $utilization $cell_area $free_area $row_area $utilization_target $utilization_band]
+
+# A database without its clock tree has no tree, hold or repair buffers yet.
+# From placement to its routed database, slice run P grew in the ratio below
+# (3,217 to 3,925 um2), so a placed area is scaled by it, and the projection
+# is held to the target.
+set placed_growth 1.22
+set tree_cells 0
+foreach inst $cells {
+  if { [string match clkbuf_* [$inst getName]] } {
+    incr tree_cells
+  }
+}
+if { $tree_cells == 0 } {
+  set projected [expr {$utilization * $placed_growth}]
+  set message [format "utilization %.1f%% before the clock tree, %.1f%% projected at %.3f times the placed area (%.0f um2 of cells over %.0f um2), target %.0f%% +- %.0f" \
+    $utilization $projected $placed_growth $cell_area $free_area $utilization_target $utilization_band]
+  set utilization $projected
+}
 if { abs($utilization - $utilization_target) > $utilization_band } {
   fail $message
 } else {

@@ -31,7 +31,7 @@ input_pct = [9, 54]
 [[timing.port]]
 name = ["wr_*"]
 modes = ["func"]
-input_pct = [-1, 43]
+input_pct = [-1, 50]
 
 [[timing.port]]
 name = ["rd_*"]

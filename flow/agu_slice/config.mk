@@ -46,10 +46,11 @@ export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/set_rc.tcl
 # floorplan
 # The width holds four bank pairs of two 16.72 um memories and a 7.49 um pin
 # channel inside a 1.08 um core margin. The height gives the logic band 53%
-# utilization with the placed cell area (about 3,240 um2 with taps, scan and
-# repair buffers, from 2,496 um2 synthesized).
-export DIE_AREA            = 0 0 165.92 139.36
-export CORE_AREA           = 1.08 1.08 164.84 138.28
+# utilization with the routed cell area of about 3,920 um2 (taps, scan, tree
+# and repair buffers included), which is 28 rows more than the first cut's
+# 3,240 um2 had needed.
+export DIE_AREA            = 0 0 165.92 146.92
+export CORE_AREA           = 1.08 1.08 164.84 145.84
 export PRE_FLOORPLAN_TCL   = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2

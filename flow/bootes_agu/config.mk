@@ -44,11 +44,12 @@ export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW) $(PLL_LIB
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST) $(PLL_LIB_FAST)
 export LAYER_PARASITICS_FILE  = flow/common/set_rc.tcl
 
-# Floorplan: two slices high and two wide, an 80 um spine between the pairs
-# and 15 um pin strips above and below. The die follows the slice's abstract,
-# its width rounded up to whole placement sites, and the core leaves four rows
-# at the bottom and top edges for the pins.
-TOP_SPINE_WIDTH              ?= 80
+# Floorplan: two slices high and two wide, a spine between the pairs and 15 um
+# pin strips above and below. The die follows the slice's abstract, its width
+# rounded up to whole placement sites, and the core leaves four rows at the
+# bottom and top edges for the pins. The spine gives the die a width of 1.3
+# times its height with the 165.92 x 146.92 um slice.
+TOP_SPINE_WIDTH              ?= 89.2
 TOP_STRIP_HEIGHT             ?= 15
 TOP_DIE_SIZE                 := $(shell awk -v spine=$(TOP_SPINE_WIDTH) -v strip=$(TOP_STRIP_HEIGHT) \
   '/^ *SIZE / { w = 2 * $$2 + spine; printf "%.3f %.3f", int(w / 0.054 + 0.999) * 0.054, 2 * $$4 + 2 * strip; exit }' \

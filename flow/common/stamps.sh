@@ -53,6 +53,13 @@ stamps_restore() {
   stamp_synth=$synth
   stamp_place=$place
   stamp_final=$final
+
+  # Record the stamps now, since a stopped session runs no exit trap. Every
+  # result left in a group was made from its stamp's inputs, and those made
+  # from here on will be too.
+  echo "$synth" > "$stamps/synth"
+  echo "$place" > "$stamps/place"
+  echo "$final" > "$stamps/final"
 }
 
 # stamps_save BUILD: record the stamps of the groups that now have results.

@@ -76,7 +76,7 @@ proc constrain_outputs {ports early late} {
 constrain_inputs rst_n 9 54
 
 # write
-constrain_inputs {wr_valid wr_bank[*] wr_row[*] wr_data[*] wr_scale[*] wr_token[*]} -1 43
+constrain_inputs {wr_valid wr_bank[*] wr_row[*] wr_data[*] wr_scale[*] wr_token[*]} -1 50
 
 # element read
 constrain_inputs {rd_valid rd_bank[*] rd_row[*] rd_tag[*] rd_beat[*] rd_token[*]} -1 45

@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 slice_odb=${CASE_SLICE_ODB:-build/agu_slice/results/4_cts.odb}
+slice_placed_odb=${CASE_SLICE_PLACED_ODB:-build/agu_slice/results/3_place.odb}
 top_odb=${CASE_TOP_ODB:-build/bootes_agu/results/4_cts.odb}
 slice_views=${CASE_SLICE_VIEWS:-build/agu_slice/views}
 work=${CASE_DIR:-build/tests}
@@ -46,7 +47,7 @@ make_case() {
 }
 
 # Check the inputs
-for odb in "$slice_odb" "$top_odb"; do
+for odb in "$slice_odb" "$slice_placed_odb" "$top_odb"; do
   if [ ! -r "$odb" ]; then
     echo "cases: no database at $odb"
     echo "cases: inputs missing FAIL"
@@ -122,6 +123,21 @@ if make_case tests/cases/floorplan_top_moved_slice.tcl "$top_odb" "$work/floorpl
     echo "case floorplan_top_moved_slice: failed as expected, $(tail -n 1 "$log")"
   else
     echo "case floorplan_top_moved_slice: MISSED (exit $status), see $log"
+    missed=$((missed + 1))
+  fi
+fi
+
+# Placed slice with larger flops: the projection from placement must fail
+echo "cases: floorplan_slice_large_flops"
+if make_case tests/cases/floorplan_slice_large_flops.tcl "$slice_placed_odb" "$work/floorplan_slice_large_flops.odb"; then
+  log=$work/floorplan_slice_large_flops.log
+  CHECK_ODB=$work/floorplan_slice_large_flops.odb openroad -no_splash -exit scripts/check_floorplan_slice.tcl >"$log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && grep -q '^FAIL utilization .* before the clock tree, .* projected' "$log" \
+      && [ "$(grep -c '^FAIL' "$log")" -eq 1 ]; then
+    echo "case floorplan_slice_large_flops: failed as expected, $(grep '^FAIL' "$log")"
+  else
+    echo "case floorplan_slice_large_flops: MISSED (exit $status), see $log"
     missed=$((missed + 1))
   fi
 fi

@@ -20,28 +20,31 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**: its partition is, its top level is not.
-`agu_slice` (slice run N with its repair on the routed database) gives
-**SIGNOFF PASS**, 27 checks passed and none pending, against the port
-budgets that the routed top calls for. `bootes_agu` (top run 20 with the
-two repair passes and the threshold swaps on its routed database, `make
-top-eco`) gives **SIGNOFF OPEN**: 29 checks pass, slack, electrical, DRC,
-LVS, clocks and levels among them, and only the static IR drop is open.
-Sign-off's drop analysis loads the memories with the limits' power figures
-on top of their own Liberty power (see Open), and the project's own drop
-split, with the specification's figures, passes. The RTL is frozen at
-commit 678b9b1; a later RTL change needs a reason from a report, a review
-or a failing test, recorded in `runs/`. The figures come from the RTL of
-commit 678b9b1 and the runs that each row names (`runs/runs.rst`): slice
-run N (flow of commit 8d94be8) with the repair stage of commit 641e19d,
-and top run 20 (flow of commit aa209fe, built on the repaired slice's views
-and GDS) with the repair passes of commit 032d1e5 and the swaps of commit
-e095425, judged by the sign-off configuration and the checks of this
-file's commit. The whole sign-off runs used the testbench of commit
-51c68cc; with the testbench of commit b30144c, which adds register reads
-in shift mode, the bench at both levels, coverage, mutants and the
-gate-level runs on both final netlists were run again and pass. The top
-grid of commit 68f6598 is not yet in a routed run. Rows that name older
-runs have not been measured again.
+`agu_slice` (slice run P with its two repair passes on the routed
+database) gives **SIGNOFF PASS**, 27 checks passed and none pending. Its
+outline was made 28 rows taller for the plan's 53% utilization, and its
+write inputs are built for 50% of the period, the budget that the routed
+top called for. The top is being built again on its views (top run 22,
+with the spine widened to 89.2 um), and has not yet been through sign-off.
+The last whole sign-off run of `bootes_agu` (top run 20 on the views of
+the earlier slice run N, with the two repair passes and the threshold
+swaps, `make top-eco`) gave **SIGNOFF OPEN**: 29 checks passed, slack,
+electrical, DRC, LVS, clocks and levels among them, and only the static IR
+drop was open. Sign-off's drop analysis loads the memories with the
+limits' power figures on top of their own Liberty power (see Open), and
+the project's own drop split, with the specification's figures, passes.
+The RTL is frozen at commit 678b9b1; a later RTL change needs a reason
+from a report, a review or a failing test, recorded in `runs/`.
+
+The figures come from the RTL of commit 678b9b1 and the runs that each row
+names (`runs/runs.rst`). Slice rows come from slice run P (flow and
+repair of this file's commit). Top and flat rows come from slice run N
+(flow of commit 8d94be8, repair of commit 641e19d) and top run 20 (flow of
+commit aa209fe) with the repair passes of commit 032d1e5 and the swaps of
+commit e095425, judged by the sign-off configuration and checks of commit
+2c703a9. The whole sign-off runs of top run 20 used the testbench of
+commit 51c68cc; slice run P's used that of this file's commit. Rows that
+name older runs have not been measured again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -59,19 +62,19 @@ runs have not been measured again.
 | Static IR drop, VDDPLL | 2% | 0.93% (sign-off, with the PLL's power counted twice: 1.88%) | same |
 | Slice port budgets against the routed top | the slice is built for what the top takes | 11 of 12 groups; the write inputs take up to 48.2% against 43% | `scripts/port_budgets.sh`, slice run N with its repair, top run 20 with its repairs and swaps |
 | Flat timing, both routed levels with SPEF | WNS at least 0 | setup +5.2 ps at SS func, +119.2 at TT, +175.5 at FF, shift at least +846.2; hold at least +10.0 ps (FF) | `scripts/flat_timing.sh`, slice run N with its repair, top run 20 with its repairs and swaps |
-| Slice global route | no overflow | 0 | slice run N |
-| Slice detailed route | no violation | 0 after 12 iterations; 0 after 9 iterations of the repair's route from the kept guides (332,664 um) | slice run N, `runs/slice-route.rst` |
+| Slice global route | no overflow | 0 (368,576 um) | slice run P |
+| Slice detailed route | no violation | 0 after 8 iterations; 0 after each repair pass's route from the kept guides (325,821 um) | slice run P, `runs/slice-route.rst` |
 | Top global route | no overflow | 0 (969,392 um); the repair's incremental routes left 0 congested cells | top run 20 |
 | Top detailed route | no violation | 0 after 10 iterations (850,405 um); 0 after 5 and 7 iterations of the two repairs' routes of their changed nets (853,619 um); the swaps change no wire | top run 20 with its repairs, `runs/top-route.rst` |
 | Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run N with its repair, top run 20 with its repairs and swaps |
-| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 27 passed | slice run N with its repair on the routed database, `signoff run signoff/agu_slice.toml`, port budgets of this file's commit |
-| Slice setup, worst of SS, TT, FF | WNS at least 0 | +22.5 ps at SS; TT +122.2, FF +169.3; shift at least +2.99 ns | same |
-| Slice hold, worst corner | at least 0 | +5.6 ps at FF in both modes; SS +35.1, TT +21.2 | same |
+| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 27 passed | slice run P with its two repair passes on the routed database, `signoff run signoff/agu_slice.toml` |
+| Slice setup, worst of SS, TT, FF | WNS at least 0 | +17.7 ps at SS (`wr_data[246]`); TT +135.0, FF +178.8; shift at least +3.05 ns | same |
+| Slice hold, worst corner | at least 0 | +13.7 ps at FF in both modes; SS +27.6, TT +22.5 | same |
 | Slice slew | at most 0.32 ns | passes at every corner; every port meets a buffer | same |
-| Slice clock skew, port skew | port registers within 46.9 ps; clock slew at most 60 ps | skew 41.9 ps, port skew 24.5 ps; clock slew 27.1 ps at TT | same |
-| Slice static IR drop | 1% | 0.89% (VSS, 6.3 mV, at two memory clock buffers) | same |
+| Slice clock skew, port skew | port registers within 46.9 ps; clock slew at most 60 ps | skew 29.7 ps, port skew 14.7 ps; clock slew 28.0 ps | same |
+| Slice static IR drop | 1% | 0.83% (VSS, 5.8 mV, at a memory clock buffer); VDD 0.54% | same |
 | Slice DRC, LVS | no violation | DRC and LVS pass | same |
-| Slice utilization | 53% +- 3 | 63.3% routed (3,919 of 6,190 um2) | `scripts/check_floorplan_slice.tcl`, slice run N with its repair |
+| Slice utilization | 53% +- 3 | 52.8% routed (3,925 of 7,428 um2); 43.3% placed, projected to 52.8% | `scripts/check_floorplan_slice.tcl`, slice run P with its repair passes |
 | Slice pin channels | at most 10 um | 7.49 um | same |
 | Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 29 passed; open ir | top run 20 with its repairs and swaps, `signoff run signoff/bootes_agu.toml` |
 | Top DRC, LVS | no violation | DRC and LVS pass; structure, equivalence and RTL checks pass | same |
@@ -99,29 +102,27 @@ The full list, with figures, is `signoff/pending`.
   0.93% on VDDPLL, within their limits. The flow's grid now adds a 1 um
   strap beside each 2 um M8 and M9 strap, 16 um bump pads and a bottom bump
   row of the other parity; drawn into run 20's database it gives VDD 2.25%
-  and VSS 3.01% in sign-off's check (`runs/top-route.rst`). It is not yet
-  in a routed run.
-- Port budgets (slice run N with its repair, top run 20 with its repairs
-  and swaps): the routed top takes up to 48.2% of the period at the write
-  inputs (`wr_*`, budget 49% with the margin), where the slice is built for
-  43%. Against 49%, slice run N misses setup by 32 ps at
-  `wr_data[181]`, so the slice keeps 43% until a slice run is built to 49%.
-  A probe slice built to 49% meets setup (+19.8 ps at SS), but its repair
-  on the routed database stopped in global routing (`runs/slice-route.rst`).
-  Flat timing, which joins both levels, passes on these paths. The other
-  groups' budgets now cover the routed top, and the slice signs off against
-  them.
-- The routed slice fills 63.3% of its rows against the plan's 53%; the
-  tree step's hold buffers on the memory inputs (about 4,200) make most of
-  the growth.
+  and VSS 3.01% in sign-off's check (`runs/top-route.rst`). Top run 22 is
+  its first routed run.
+- Top run 22, on slice run P's views: in detailed routing. Its repairs,
+  its sign-off run and the checks across both levels (port budgets, flat
+  timing, clock skew, IR split, SLVT share, scan shift, weight bus) have
+  not yet run on it, so the rows of these checks still name slice run N
+  and top run 20.
+- Port budgets: the last derivation (slice run N with its repair, top run
+  20 with its repairs and swaps) found the routed top taking up to 48.2% of
+  the period at the write inputs (`wr_*`, budget 49% with the margin),
+  where slice run N was built for 43%. Slice run P is built for 50% and
+  meets setup by +17.7 ps at SS there. The derivation on slice run P and
+  top run 22 is still to run.
 - The top holds about 10,900 flops, so its four scan chains carry 2,750
   flops each against the target of about 1,500; sixteen chains of about
   1,500 cannot hold the design's 28,800 flops.
 - The top's tree builder runs without its own latency balancing, which
   crashes on the mux-driven root; gate taps, leaf delays, the leaf split
   and the trunk balance the tree instead.
-- The slice's static drop peaks at its memory clock buffers, two of which
-  stand side by side at the logic band's lower edge (0.89% against 1%).
+- The slice's static drop peaks at a memory clock buffer at the logic
+  band's lower edge (0.83% against 1%).
 - The Murphi models run at reduced sizes, listed in `doc/plan.rst`,
   Verification.
 
@@ -131,8 +132,14 @@ The full list, with figures, is `signoff/pending`.
 - Python reference model, cycle model and Murphi models (`make model`).
 - Full RTL of both levels, frozen at commit 678b9b1; the nine testbench runs
   pass at both levels, with 100% line and branch coverage.
-- `agu_slice` signs off: slice run N with its repair on the routed
-  database, SIGNOFF PASS with every check of the command (`runs/slice-route.rst`).
+- `agu_slice` signs off: slice run P with its two repair passes on the
+  routed database, SIGNOFF PASS with every check of the command
+  (`runs/slice-route.rst`).
+- Slice utilization: the outline is 165.92 x 146.92 um, sized from the
+  routed cell area, and the routed slice fills 52.8% (slice run N, in the
+  outline sized from the placed area: 63.3%). The floorplan check in CI
+  scales the placed area by the growth that slice run P measured from
+  placement to routing (1.22) and holds that projection to the target.
   Each memory has a clock leaf buffer of its own beside its pin, on the
   register tree (`flow/common/post_cts.tcl`), which took the slice's clock
   slew from 82.7 to 27.1 ps; the repair stage
@@ -145,8 +152,8 @@ The full list, with figures, is `signoff/pending`.
 - The slice's port budgets derived from the top (`doc/budgets.rst`) stand in
   its constraints of both modes and in `signoff/agu_slice.toml`; sign-off's
   sdc check passes them. They were widened where the routed top takes more
-  (reset, scale return, drain, configuration, status, scan output), and
-  slice run N signs off against them. `scripts/port_budgets.sh` now holds
+  (reset, scale return, drain, configuration, status, scan output, and
+  the write inputs to 50%), and slice run P signs off against them. `scripts/port_budgets.sh` now holds
   a group to its own entry; before, it merged the catch-all entry's 65%
   into every group and passed groups that the top overran.
 - Hand-off views of both levels (`make handoff`, see Hand-off).
@@ -175,8 +182,9 @@ The full list, with figures, is `signoff/pending`.
   at 62 pins). The leaf split (`flow/bootes_agu/leaf_split.tcl`) cuts
   every register leaf over 40 um, dummy loads counted, into halves on
   sibling buffers; port skew 43.4 ps against 46.9.
-- Top levels: top run 20 is built on the views and GDS of the signed-off
-  slice (slice run N with its repair).
+- Top levels: top run 20 was built on the views and GDS of slice run N
+  with its repair, then signed off; top run 22 is built on those of slice
+  run P.
 - Repair after global routing at both levels
   (`flow/common/post_global_route.tcl`), with `scan_mode` freed for the
   slew repair.
