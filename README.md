@@ -9,9 +9,9 @@ in ASAP7 for a core clock of 1.0667 GHz (0.9375 ns) as two levels: four copies
 of the hardened partition `agu_slice` and the top level `bootes_agu`, which
 holds the spine logic, the weight-bus stations and the PLL `core_pll`.
 
-![Routed agu_slice](runs/pictures/agu_slice_route.png)
+![Routed agu_slice, slice run P](runs/pictures/agu_slice_route.png)
 
-![Routed bootes_agu, slices as their abstracts](runs/pictures/bootes_agu_route.png)
+![Routed bootes_agu, top run 20, slices as their abstracts](runs/pictures/bootes_agu_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -57,7 +57,7 @@ name older runs have not been measured again.
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
 | Top balanced to the slices | gap as small as buffers allow | 12 trunk delay buffers; fabric tree 8 delay cells | top run 17, `runs/top-route.rst` |
 | Clock skew across both levels | boundary registers within 46.9 ps of their mean | 41.6 ps at SS, 42.1 ps at FF | `scripts/clock_skew.tcl`, slice run N with its repair, top run 20 with its repairs and swaps |
-| SLVT share | at most 35% of cells | 14.07% slice, 12.55% top, 13.46% design | `scripts/slvt_share.tcl`, slice run N with its repair, top run 20 with its repairs and swaps |
+| SLVT share | at most 35% of cells | 14.07% slice, 12.55% top, 13.46% design; slice run P alone 13.97% | `scripts/slvt_share.tcl`, slice run N with its repair, top run 20 with its repairs and swaps |
 | Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.85% slice, 1.94% top, 2.80% in all (sign-off's own analysis of the top, with the memories' power counted twice: 2.93%, VSS 3.75%) | `scripts/ir_split.sh`, slice run N with its repair, top run 20 with its repairs and swaps |
 | Static IR drop, VDDPLL | 2% | 0.93% (sign-off, with the PLL's power counted twice: 1.88%) | same |
 | Slice port budgets against the routed top | the slice is built for what the top takes | 11 of 12 groups; the write inputs take up to 48.2% against 43% | `scripts/port_budgets.sh`, slice run N with its repair, top run 20 with its repairs and swaps |
@@ -76,6 +76,7 @@ name older runs have not been measured again.
 | Slice DRC, LVS | no violation | DRC and LVS pass | same |
 | Slice utilization | 53% +- 3 | 52.8% routed (3,925 of 7,428 um2); 43.3% placed, projected to 52.8% | `scripts/check_floorplan_slice.tcl`, slice run P with its repair passes |
 | Slice pin channels | at most 10 um | 7.49 um | same |
+| Top floorplan | outline about 1.3 wide to tall, slices mirrored at the die edges, PLL and keep-out at the spine's foot | 421.09 x 323.84 um, aspect 1.300; passes on the placed and tree databases | `scripts/check_floorplan_top.tcl`, top run 22 |
 | Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 29 passed; open ir | top run 20 with its repairs and swaps, `signoff run signoff/bootes_agu.toml` |
 | Top DRC, LVS | no violation | DRC and LVS pass; structure, equivalence and RTL checks pass | same |
 | Top setup, worst corner | WNS at least 0 | +12.5 ps at SS func (output `tile_data[572]`; registers +13.0); TT +117.4 (registers +151.3), FF +168.8 (registers +226.4); shift at least +846 | same |
@@ -104,7 +105,8 @@ The full list, with figures, is `signoff/pending`.
   row of the other parity; drawn into run 20's database it gives VDD 2.25%
   and VSS 3.01% in sign-off's check (`runs/top-route.rst`). Top run 22 is
   its first routed run.
-- Top run 22, on slice run P's views: in detailed routing. Its repairs,
+- Top run 22, on slice run P's views: in detailed routing, with 51
+  violations left after 6 iterations (run 20: 7). Its repairs,
   its sign-off run and the checks across both levels (port budgets, flat
   timing, clock skew, IR split, SLVT share, scan shift, weight bus) have
   not yet run on it, so the rows of these checks still name slice run N
@@ -156,7 +158,9 @@ The full list, with figures, is `signoff/pending`.
   the write inputs to 50%), and slice run P signs off against them. `scripts/port_budgets.sh` now holds
   a group to its own entry; before, it merged the catch-all entry's 65%
   into every group and passed groups that the top overran.
-- Hand-off views of both levels (`make handoff`, see Hand-off).
+- Hand-off views of both levels (`make handoff`, see Hand-off), written from
+  slice run N and top run 20; they have not been written again for slice
+  run P and top run 22.
 - Mutants: every mutant of the draw is caught. Survivor 27 (the fabric
   clock mux held in functional position) is caught by the `ahb` run's
   register reads on `scan_clk` in shift mode, with `fab_clk` running and
