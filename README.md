@@ -105,8 +105,10 @@ The full list, with figures, is `signoff/pending`.
   row of the other parity; drawn into run 20's database it gives VDD 2.25%
   and VSS 3.01% in sign-off's check (`runs/top-route.rst`). Top run 22 is
   its first routed run.
-- Top run 22, on slice run P's views: in detailed routing, with 51
-  violations left after 6 iterations (run 20: 7). Its repairs,
+- Top run 22, on slice run P's views: in detailed routing, with 40
+  violations left after 7 iterations (run 20: 2), nearly all in one spine
+  window where 61 BUFx24 clock buffers stand within 11 x 5 um
+  (`runs/top-route.rst`). Its repairs,
   its sign-off run and the checks across both levels (port budgets, flat
   timing, clock skew, IR split, SLVT share, scan shift, weight bus) have
   not yet run on it, so the rows of these checks still name slice run N
