@@ -107,8 +107,7 @@ The full list, with figures, is `signoff/pending`.
   its first routed run.
 - Top run 22, on slice run P's views: in detailed routing, with 40
   violations left after 7 iterations (run 20: 2), nearly all in one spine
-  window where 61 BUFx24 clock buffers stand within 11 x 5 um
-  (`runs/top-route.rst`). Its repairs,
+  window at a cluster of clock buffers (`runs/top-route.rst`). Its repairs,
   its sign-off run and the checks across both levels (port budgets, flat
   timing, clock skew, IR split, SLVT share, scan shift, weight bus) have
   not yet run on it, so the rows of these checks still name slice run N
