@@ -370,3 +370,12 @@ last column.
      - 0 after 8 iterations, and after each repair's route from the kept guides (325,821 um); DRC and LVS pass
      - 3,898.1 of cells (52.8%)
      - ``slice-route.rst``
+   * - top 22 (slice run P's views, spine 89.2 um, new M8 and M9 grid)
+     - detailed route, stopped after 9 iterations
+     - +0.8 after the repair after global routing
+     - 0
+     - +5.4 after the repair after global routing
+     - 0 (991,321 um)
+     - 41 after iteration 8, not converging
+     - n/a
+     - ``top-route.rst``

@@ -24,8 +24,9 @@ The design is **not signed off**: its partition is, its top level is not.
 database) gives **SIGNOFF PASS**, 27 checks passed and none pending. Its
 outline was made 28 rows taller for the plan's 53% utilization, and its
 write inputs are built for 50% of the period, the budget that the routed
-top called for. The top is being built again on its views (top run 22,
-with the spine widened to 89.2 um), and has not yet been through sign-off.
+top called for. The top's first run on its views (top run 22, with the spine widened to
+89.2 um) did not finish detailed routing, so the top has not yet been
+through sign-off on this slice.
 The last whole sign-off run of `bootes_agu` (top run 20 on the views of
 the earlier slice run N, with the two repair passes and the threshold
 swaps, `make top-eco`) gave **SIGNOFF OPEN**: 29 checks passed, slack,
@@ -105,9 +106,10 @@ The full list, with figures, is `signoff/pending`.
   row of the other parity; drawn into run 20's database it gives VDD 2.25%
   and VSS 3.01% in sign-off's check (`runs/top-route.rst`). Top run 22 is
   its first routed run.
-- Top run 22, on slice run P's views: in detailed routing, with 40
-  violations left after 7 iterations (run 20: 2), nearly all in one spine
-  window at a cluster of clock buffers (`runs/top-route.rst`). Its repairs,
+- Top run 22, on slice run P's views: its detailed route did not converge
+  (41 violations after 9 iterations, run 20: 0 after 10) and was stopped.
+  The markers lie at the clock trees of the entry queue's 64 row clock
+  gates, each rooted in a BUFx24, which the next run must thin (`runs/top-route.rst`). Its repairs,
   its sign-off run and the checks across both levels (port budgets, flat
   timing, clock skew, IR split, SLVT share, scan shift, weight bus) have
   not yet run on it, so the rows of these checks still name slice run N
