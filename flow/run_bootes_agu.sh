@@ -9,6 +9,10 @@ shift || true
 
 mkdir -p "$build"
 
+# Threads: fixed, since a run repeats exactly only at one count. Twelve
+# from top run 23 on, which leaves three cores beside a detailed route.
+cores=${TOP_CORES:-12}
+
 # a script of its own on the results, which it must not touch
 if [ "$target" = run ]; then
   set -- run "$@"
@@ -24,7 +28,7 @@ fi
 topflow() {
   make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG=flow/bootes_agu/config.mk WORK_HOME="$build" \
     RESULTS_DIR="$build/results" LOG_DIR="$build/logs" REPORTS_DIR="$build/reports" \
-    OBJECTS_DIR="$build/objects" NUM_CORES=8 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= "$@"
+    OBJECTS_DIR="$build/objects" NUM_CORES=$cores PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= "$@"
 }
 
 # repair on the routed database, then the final report and GDS again from
@@ -64,7 +68,7 @@ place_inputs=(flow/bootes_agu/{geometry,macros,pdn,pins,supply,spine_thin,post_g
               flow/common/{scan_swap,scan_stitch,scan_enable_repair,report_timing,report_paths,set_rc}.tcl
               views/core_pll/* "$slice_views"/agu_slice.lef "$slice_views"/agu_slice_*.lib)
 # A placed slice's views carry no insertion delay; the tree step asks for it.
-final_inputs=(flow/common/{pre_cts,post_cts,clock_leaf,legalize,post_global_route}.tcl flow/bootes_agu/{post_cts,clock_spread,clock_trunk,gate_taps,leaf_split,leaf_balance}.tcl
+final_inputs=(flow/common/{pre_cts,post_cts,clock_leaf,legalize,post_global_route}.tcl flow/bootes_agu/{pre_cts,gate_clone,post_cts,clock_spread,clock_trunk,gate_taps,leaf_split,leaf_balance}.tcl
               $(ls "$slice_views"/agu_slice_*.insertion 2>/dev/null || true))
 if [ "$target" != "" ]; then
   stamps_restore "$build"
@@ -84,6 +88,6 @@ make -f "$FLOW_HOME/Makefile" \
   LOG_DIR="$build/logs" \
   REPORTS_DIR="$build/reports" \
   OBJECTS_DIR="$build/objects" \
-  NUM_CORES=8 \
+  NUM_CORES=$cores \
   PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
   "$@" $target

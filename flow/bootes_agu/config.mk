@@ -86,8 +86,9 @@ export IO_PLACER_V            = M5
 # Clock tree: the slices' clock pins hang on the top's own trunk, and the
 # register tree is balanced to the insertion delay that the slice's timing
 # view gives. Timing is repaired once the constraints are read again against
-# the tree.
-export PRE_CTS_TCL            = flow/common/pre_cts.tcl
+# the tree. Clock gates whose registers lie far apart get a copy for each
+# part of the spread first (gate_clone.tcl).
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export CTS_TRUNK_MASTERS      = agu_slice
 # The tree builder's own balancing of the clock gates' subtrees stops with a
