@@ -18,14 +18,43 @@
 # positions, with about GATE_CLONE_GROUP registers a part (5 unless set), and
 # each copy stands at its part's centre. A copy has the same cell and the
 # same enable, test enable and clock as its original, so every register is
-# clocked as before, by a gate that now lies beside it. Runs ahead of the
-# tree builder, so that the tree reaches each copy's clock pin as a sink.
+# clocked as before, by a gate that now lies beside it. The original and its
+# copies are ICGx2 (GATE_CLONE_MASTER), as each drives its registers
+# without a buffer.
+#
+# Runs ahead of the tree builder, so that the tree reaches each gate's clock
+# pin as a sink. The tree builder gives every gated net at least three
+# buffers, however few its registers (top run 22: 64 row nets of 27
+# registers, three buffers each; a trial on run 22's placement with 416
+# gates built 1,380). The registers behind the handled gates are therefore
+# taken off their nets while the tree is built, and gate_clone_attach (in
+# post_cts.tcl) puts them back, so each gate drives its part directly.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_clone_span [expr {([info exists ::env(GATE_CLONE_SPAN)] ? $::env(GATE_CLONE_SPAN) : 40.0) * $dbu}]
 set gate_clone_loads [expr {[info exists ::env(GATE_CLONE_LOADS)] ? $::env(GATE_CLONE_LOADS) : 64}]
 set gate_clone_group [expr {[info exists ::env(GATE_CLONE_GROUP)] ? $::env(GATE_CLONE_GROUP) : 5}]
+set gate_clone_master [[ord::get_db] findMaster [expr {[info exists ::env(GATE_CLONE_MASTER)] ? $::env(GATE_CLONE_MASTER) : "ICGx2_ASAP7_75t_R"}]]
+if { $gate_clone_master eq "NULL" } {
+  error "gate_clone: no clock gate cell [expr {[info exists ::env(GATE_CLONE_MASTER)] ? $::env(GATE_CLONE_MASTER) : "ICGx2_ASAP7_75t_R"}]"
+}
+set ::gate_clone_detached {}
+
+# put back the register clock pins taken off while the tree was built
+proc gate_clone_attach {} {
+  set block [ord::get_db_block]
+  foreach entry $::gate_clone_detached {
+    lassign $entry name pin net_name
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    if { $inst eq "NULL" || $net eq "NULL" } {
+      error "gate_clone: cannot put $name/$pin back on $net_name"
+    }
+    [$inst findITerm $pin] connect $net
+  }
+  puts "gate_clone: [llength $::gate_clone_detached] register clock pins back on their gates"
+}
 
 # centre of an instance
 proc gate_clone_centre {inst} {
@@ -118,7 +147,8 @@ foreach inst [$block getInsts] {
   set parts [gate_clone_parts $points $k]
 
   # the original keeps the first part; each further part gets a copy
-  set master [$inst getMaster]
+  set master $gate_clone_master
+  $inst swapMaster $master
   set index 0
   foreach part $parts {
     set cx [expr {[tcl::mathop::+ {*}[lmap p $part { lindex $p 1 }]] / [llength $part]}]
@@ -156,6 +186,12 @@ foreach inst [$block getInsts] {
     }
     $gate setLocation [expr {int($cx - [$master getWidth] / 2.0)}] [expr {int($cy - [$master getHeight] / 2.0)}]
     $gate setPlacementStatus PLACED
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach p $part {
+      set iterm [lindex $p 0]
+      lappend ::gate_clone_detached [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$gated getName]]
+      $iterm disconnect
+    }
     incr index
   }
   incr gate_clone_gates
@@ -166,6 +202,7 @@ if { $gate_clone_gates } {
     $gate_clone_gates $gate_clone_copies [lindex $spans 0] [lindex $spans end] [lindex $spans [expr {[llength $spans] / 2}]]]
   detailed_placement
   check_placement
+  puts "gate_clone: [llength $::gate_clone_detached] register clock pins off their gates while the tree is built"
 } else {
   puts "gate_clone: no clock gate over [expr {$gate_clone_span / $dbu}] um"
 }
