@@ -15,7 +15,7 @@
 # (64 unless set, which leaves the beat buffer's lane gates of 257 registers
 # to the tree builder), is copied so that each copy clocks the registers of
 # one part of the spread. The parts are found by k-means on the registers'
-# positions, with about GATE_CLONE_GROUP registers a part (5 unless set), and
+# positions, with about GATE_CLONE_GROUP registers a part (9 unless set), and
 # each copy stands at its part's centre. A copy has the same cell and the
 # same enable, test enable and clock as its original, so every register is
 # clocked as before, by a gate that now lies beside it. The original and its
@@ -29,12 +29,14 @@
 # gates built 1,380). The registers behind the handled gates are therefore
 # taken off their nets while the tree is built, and gate_clone_attach (in
 # post_cts.tcl) puts them back, so each gate drives its part directly.
+# Parts of 5 registers (460 gates in all) loaded the tree above the queue
+# with 62 gate taps in run 23's first tree; parts of 9 give about 210.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_clone_span [expr {([info exists ::env(GATE_CLONE_SPAN)] ? $::env(GATE_CLONE_SPAN) : 40.0) * $dbu}]
 set gate_clone_loads [expr {[info exists ::env(GATE_CLONE_LOADS)] ? $::env(GATE_CLONE_LOADS) : 64}]
-set gate_clone_group [expr {[info exists ::env(GATE_CLONE_GROUP)] ? $::env(GATE_CLONE_GROUP) : 5}]
+set gate_clone_group [expr {[info exists ::env(GATE_CLONE_GROUP)] ? $::env(GATE_CLONE_GROUP) : 9}]
 set gate_clone_master [[ord::get_db] findMaster [expr {[info exists ::env(GATE_CLONE_MASTER)] ? $::env(GATE_CLONE_MASTER) : "ICGx2_ASAP7_75t_R"}]]
 if { $gate_clone_master eq "NULL" } {
   error "gate_clone: no clock gate cell [expr {[info exists ::env(GATE_CLONE_MASTER)] ? $::env(GATE_CLONE_MASTER) : "ICGx2_ASAP7_75t_R"}]"

@@ -15,6 +15,13 @@
 set block [ord::get_db_block]
 set ::gate_tap_reach [expr {[info exists ::env(GATE_TAP_REACH)] ? $::env(GATE_TAP_REACH) : 40.0}]
 set ::gate_tap_loads [expr {[info exists ::env(GATE_TAP_LOADS)] ? $::env(GATE_TAP_LOADS) : 12}]
+# Each tap is a further load on the net above the one it copies. With the
+# gate copies of gate_clone.tcl (460 gates on run 23's first tree), one such
+# net took 37 taps over 60 um and 136 fF, and the branch beside them arrived
+# 120 ps after the registers' mean at FF, a port register among them. So a
+# net takes new taps only up to GATE_TAP_PARENT_LOADS loads (16 unless set);
+# past that a gate goes to its next best level.
+set ::gate_tap_parent_loads [expr {[info exists ::env(GATE_TAP_PARENT_LOADS)] ? $::env(GATE_TAP_PARENT_LOADS) : 16}]
 set ::gate_tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::gate_tap_count 0
 set ::gate_taps [dict create]
@@ -81,6 +88,9 @@ proc gate_tap {net gate_x gate_y} {
   }
   set driver [[$net getFirstOutput] getInst]
   set input_net [[$driver findITerm A] getNet]
+  if { [llength [$input_net getITerms]] - 1 >= $::gate_tap_parent_loads } {
+    return ""
+  }
   set tap_name gate_tap_$::gate_tap_count
   incr ::gate_tap_count
   set tap [odb::dbInst_create $block $::gate_tap_master $tap_name]
@@ -113,8 +123,7 @@ proc move_gates {pass} {
     lassign [[$block findInst $gate] getLocation] gate_x gate_y
     set net [$clock_pin getNet]
     set start [slow_arrival [sta::find_pin $gate/CLK]]
-    set best $net
-    set best_error [expr {abs($late)}]
+    set candidates [list [list [expr {abs($late)}] $net]]
     while { 1 } {
       set driver [$net getFirstOutput]
       if { $driver eq "NULL" } {
@@ -130,23 +139,43 @@ proc move_gates {pass} {
         break
       }
       set arrival [slow_arrival [sta::find_pin [$inst getName]/A]]
-      set error [expr {abs($late - ($start - $arrival))}]
-      if { $error < $best_error } {
-        set best $net
-        set best_error $error
-      }
+      lappend candidates [list [expr {abs($late - ($start - $arrival))}] $net]
     }
-    if { $best ne [$clock_pin getNet] } {
+    # the best level whose net can take the gate; its own net always can
+    foreach candidate [lsort -real -index 0 $candidates] {
+      set best [lindex $candidate 1]
+      if { $best eq [$clock_pin getNet] } {
+        break
+      }
       set tap_net [gate_tap $best $gate_x $gate_y]
-      $clock_pin disconnect
-      $clock_pin connect $tap_net
-      incr moved
+      if { $tap_net ne "" } {
+        $clock_pin disconnect
+        $clock_pin connect $tap_net
+        incr moved
+        break
+      }
     }
   }
   puts "gate_taps: pass $pass moved $moved clock gates up the tree, $::gate_tap_count taps"
 }
 move_gates 1
 move_gates 2
+
+# taps that the second pass emptied are only load on the net above
+set removed 0
+foreach tap [$block getInsts] {
+  if { ![string match "gate_tap_*" [$tap getName]] } {
+    continue
+  }
+  set tap_net [[$tap findITerm Y] getNet]
+  if { [llength [$tap_net getITerms]] > 1 } {
+    continue
+  }
+  odb::dbInst_destroy $tap
+  odb::dbNet_destroy $tap_net
+  incr removed
+}
+puts "gate_taps: $removed taps left without a gate removed"
 
 # report the groups again
 estimate_parasitics -placement
