@@ -753,7 +753,10 @@ pins sit at the same place on each pin edge, mirrored, and the trunk reaches
 them at equal length. Each slice builds its own tree, and the top balances its
 register groups to the slice insertion delay given by the slice's timing
 view. The SRAM clock pins join the register tree of their slice, not a
-separate macro tree. In the top, a clock gate whose registers are late is
+separate macro tree. In the top, a clock gate whose registers lie far apart
+(the entry queue's row gates, whose registers the placer spreads by bit) is
+first copied by location, one copy for each group of about nine registers,
+and each copy drives its group without a buffer. A clock gate whose registers are late is
 moved up the tree onto a tap buffer beside it, and leaves whose registers
 are early get delay buffers ahead of them, so that the core registers fall
 inside the port skew window around their mean.

@@ -125,7 +125,11 @@ The full list, with figures, is `signoff/pending`.
   1,500 cannot hold the design's 28,800 flops.
 - The top's tree builder runs without its own latency balancing, which
   crashes on the mux-driven root; gate taps, leaf delays, the leaf split
-  and the trunk balance the tree instead.
+  and the trunk balance the tree instead. Clock gates whose registers
+  lie far apart, such as the entry queue's 64 row gates, are copied by
+  location ahead of the tree, and each copy drives its part of the
+  registers with no buffer (`flow/bootes_agu/gate_clone.tcl`; top run 23:
+  244 gates, 1,137 clock cells against run 22's 2,198).
 - The slice's static drop peaks at a memory clock buffer at the logic
   band's lower edge (0.83% against 1%).
 - The Murphi models run at reduced sizes, listed in `doc/plan.rst`,
@@ -253,8 +257,8 @@ Run everything from the repository root. Results go to `build/`.
 | `make model` | the Murphi models (outside CI) |
 | `make ci` | the CI set below |
 
-The slice flow runs on 4 threads and the top flow on 8, fixed, so that a run
-repeats exactly. Each stage group is redone when the content of its inputs
+The slice flow runs on 4 threads and the top flow on 12 (8 up to top run
+22), fixed, so that a run repeats exactly. Each stage group is redone when the content of its inputs
 changes (`flow/common/stamps.sh`).
 
 ## Hand-off
