@@ -100,14 +100,15 @@ top-final:
 # 5_route.odb each time, with the flow's extraction: the setup, hold and slew
 # misses that only the routed wires show (top run 20: -31.0 ps of setup at
 # SS, -17.6 ps of hold at FF, 5 slew pins). Only the changed nets are routed
-# again (ECO_REROUTE changed in the run script). A second pass on the first's
-# result keeps 20 ps of setup, because the first pass's hold buffers, judged
-# by wire-load models, lost up to 41 ps to their routed wires. The last
-# setup and slew misses then take faster threshold flavours of the same
-# footprint (flow/common/eco_vt.tcl), which need no new routing.
+# again (ECO_REROUTE changed in the run script). The last setup and slew
+# misses then take faster threshold flavours of the same footprint
+# (flow/common/eco_vt.tcl), which need no new routing. Top run 20 had a
+# second pass on the first's result, with 20 ps of setup kept in hand; on
+# top run 23 that pass stopped in its setup repair (RSZ-0074, a net whose
+# global route in the first pass's database reaches 1 of its 13 pins), and
+# the first pass had left no hold or capacitance miss (runs/top-route.rst).
 top-eco:
 	$(ALONE) flow/run_bootes_agu.sh eco
-	$(ALONE) flow/run_bootes_agu.sh eco ECO_INPUT=6_final.odb SETUP_SLACK_MARGIN=20
 	$(ALONE) flow/run_bootes_agu.sh vt VT_SETUP_MARGIN=10
 
 # GDS, abstracts, timing models, netlists, parasitics and constraints of both
