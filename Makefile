@@ -107,8 +107,13 @@ top-final:
 # top run 23 that pass stopped in its setup repair (RSZ-0074, a net whose
 # global route in the first pass's database reaches 1 of its 13 pins), and
 # the first pass had left no hold or capacitance miss (runs/top-route.rst).
+# The repair pass also takes the design's own edits (ECO_EDIT_TCL): the
+# clock gate copies' drive and nearest copy, and the PLL ring's VDDPLL strap
+# clear of its ground strap (flow/bootes_agu/eco_gate_drive.tcl,
+# eco_pll_ring.tcl; both leave a database built by the present flow as it is).
+TOP_ECO_EDITS := flow/bootes_agu/eco_gate_drive.tcl flow/bootes_agu/eco_pll_ring.tcl
 top-eco:
-	$(ALONE) flow/run_bootes_agu.sh eco
+	$(ALONE) flow/run_bootes_agu.sh eco ECO_EDIT_TCL="$(TOP_ECO_EDITS)"
 	$(ALONE) flow/run_bootes_agu.sh vt VT_SETUP_MARGIN=10
 
 # GDS, abstracts, timing models, netlists, parasitics and constraints of both

@@ -19,8 +19,10 @@
 # each copy stands at its part's centre. A copy has the same cell and the
 # same enable, test enable and clock as its original, so every register is
 # clocked as before, by a gate that now lies beside it. The original and its
-# copies are ICGx2 (GATE_CLONE_MASTER), as each drives its registers
-# without a buffer.
+# copies are ICGx8DC (GATE_CLONE_MASTER), as each drives its registers
+# without a buffer: as ICGx2 in top run 23 they gave up to 115.9 ps of clock
+# slew at TT once routed, and ICGx8DC 65.9 ps at the worst copy
+# (eco_gate_drive.tcl).
 #
 # Runs ahead of the tree builder, so that the tree reaches each gate's clock
 # pin as a sink. The tree builder gives every gated net at least three
@@ -37,9 +39,9 @@ set dbu [$block getDbUnitsPerMicron]
 set gate_clone_span [expr {([info exists ::env(GATE_CLONE_SPAN)] ? $::env(GATE_CLONE_SPAN) : 40.0) * $dbu}]
 set gate_clone_loads [expr {[info exists ::env(GATE_CLONE_LOADS)] ? $::env(GATE_CLONE_LOADS) : 64}]
 set gate_clone_group [expr {[info exists ::env(GATE_CLONE_GROUP)] ? $::env(GATE_CLONE_GROUP) : 9}]
-set gate_clone_master [[ord::get_db] findMaster [expr {[info exists ::env(GATE_CLONE_MASTER)] ? $::env(GATE_CLONE_MASTER) : "ICGx2_ASAP7_75t_R"}]]
+set gate_clone_master [[ord::get_db] findMaster [expr {[info exists ::env(GATE_CLONE_MASTER)] ? $::env(GATE_CLONE_MASTER) : "ICGx8DC_ASAP7_75t_R"}]]
 if { $gate_clone_master eq "NULL" } {
-  error "gate_clone: no clock gate cell [expr {[info exists ::env(GATE_CLONE_MASTER)] ? $::env(GATE_CLONE_MASTER) : "ICGx2_ASAP7_75t_R"}]"
+  error "gate_clone: no clock gate cell [expr {[info exists ::env(GATE_CLONE_MASTER)] ? $::env(GATE_CLONE_MASTER) : "ICGx8DC_ASAP7_75t_R"}]"
 }
 set ::gate_clone_detached {}
 

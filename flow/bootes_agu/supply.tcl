@@ -130,6 +130,21 @@ foreach side {left right} {
   set vdd_x1 [expr {$vdd_x0 + $strap_w}]
   set vss_x0 [expr {$gap - $strap_w / 2.0}]
   set vss_x1 [expr {$gap + $strap_w / 2.0}]
+  # The VDDPLL strap moves outward where the gap puts the VSS strap within
+  # ring_clear of it: with the 89.2 um spine the right ring's VSS strap ran
+  # 16 nm into the VDDPLL strap (a short on M7 in top run 23's sign-off).
+  set ring_clear 0.2
+  if {$side eq "right" && $vdd_x0 < $vss_x1 + $ring_clear} {
+    set vdd_x0 [expr {$vss_x1 + $ring_clear}]
+    set vdd_x1 [expr {$vdd_x0 + $strap_w}]
+  } elseif {$side eq "left" && $vdd_x1 > $vss_x0 - $ring_clear} {
+    set vdd_x1 [expr {$vss_x0 - $ring_clear}]
+    set vdd_x0 [expr {$vdd_x1 - $strap_w}]
+  }
+  if {$vdd_x0 < $::fp(keepout_x0) + $ring_clear && $side eq "left"
+      || $vdd_x1 > $::fp(keepout_x1) - $ring_clear && $side eq "right"} {
+    utl::error FLW 9034 "No room for the VDDPLL strap beside the PLL ground strap in the $side ring."
+  }
 
   # bars out to the straps
   foreach bar $bars {

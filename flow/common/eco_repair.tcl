@@ -108,6 +108,16 @@ if { $reroute in {changed guides} } {
   global_route -start_incremental
 }
 
+# Edits of the design's own (ECO_EDIT_TCL, a list of scripts) come first,
+# inside the global router's incremental session, so that the cells they
+# resize or move are legalized and their nets routed again with the
+# repair's changes.
+if { [info exists ::env(ECO_EDIT_TCL)] } {
+  foreach script $::env(ECO_EDIT_TCL) {
+    source $script
+  }
+}
+
 # 2. Output ports that a flop drives directly, as the stitched scan chains
 # leave scan_out, get a buffer beside the port.
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
