@@ -379,3 +379,12 @@ last column.
      - 41 after iteration 8, not converging
      - n/a
      - ``top-route.rst``
+   * - top 23 (slice run P's views, clock gate copies), repair pass and swaps
+     - final, whole sign-off run: SIGNOFF FAIL (clocks, routing, drc, lvs, record; ir open)
+     - +9.0 (sign-off, SS func output; registers +11.5)
+     - 0
+     - +3.6 (sign-off, FF func)
+     - 0 (974,584 um)
+     - 0 after 8 iterations, and after the repair's route of its changed nets (856,330 um); one VDDPLL to VSS short in the PLL ring's supply straps
+     - 9,148.1 of cells
+     - ``top-route.rst``

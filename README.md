@@ -11,7 +11,7 @@ holds the spine logic, the weight-bus stations and the PLL `core_pll`.
 
 ![Routed agu_slice, slice run P](runs/pictures/agu_slice_route.png)
 
-![Routed bootes_agu, top run 20, slices as their abstracts](runs/pictures/bootes_agu_route.png)
+![Routed bootes_agu, top run 23 with its repair and swaps, slices as their abstracts](runs/pictures/bootes_agu_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -21,53 +21,53 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**: its partition is, its top level is not.
 `agu_slice` (slice run P with its two repair passes on the routed
-database) gives **SIGNOFF PASS**, 27 checks passed and none pending. Its
-outline was made 28 rows taller for the plan's 53% utilization, and its
-write inputs are built for 50% of the period, the budget that the routed
-top called for. The top's first run on its views (top run 22, with the spine widened to
-89.2 um) did not finish detailed routing, so the top has not yet been
-through sign-off on this slice.
-The last whole sign-off run of `bootes_agu` (top run 20 on the views of
-the earlier slice run N, with the two repair passes and the threshold
-swaps, `make top-eco`) gave **SIGNOFF OPEN**: 29 checks passed, slack,
-electrical, DRC, LVS, clocks and levels among them, and only the static IR
-drop was open. Sign-off's drop analysis loads the memories with the
-limits' power figures on top of their own Liberty power (see Open), and
-the project's own drop split, with the specification's figures, passes.
+database) gives **SIGNOFF PASS**, 27 checks passed and none pending.
+
+The top is now built on slice run P's views (top run 23). Its entry-queue
+clock gates are copied by location ahead of the tree, which took away the
+cluster of clock buffers where top run 22's detailed route had stalled:
+top run 23 routed with no violation after 8 iterations. Its whole sign-off
+run (with its repair pass and the threshold swaps, `make top-eco` of
+commit 400261a) gives **SIGNOFF FAIL**: 24 checks passed, slack at every
+corner and mode among them; failed are clocks (clock slew 115.9 ps at TT
+at the gate copies' registers, limit 60), routing, DRC and LVS (one
+VDDPLL to VSS short on M7 in the PLL ring), and record (the die grew with
+the wider spine); `ir` is open as before. A repair pass with two edits of
+the design's own answers the clock slew and the short
+(`flow/bootes_agu/eco_gate_drive.tcl`, `flow/bootes_agu/eco_pll_ring.tcl`);
+it has not yet been through sign-off.
 The RTL is frozen at commit 678b9b1; a later RTL change needs a reason
 from a report, a review or a failing test, recorded in `runs/`.
 
 The figures come from the RTL of commit 678b9b1 and the runs that each row
-names (`runs/runs.rst`). Slice rows come from slice run P (flow and
-repair of this file's commit). Top and flat rows come from slice run N
-(flow of commit 8d94be8, repair of commit 641e19d) and top run 20 (flow of
-commit aa209fe) with the repair passes of commit 032d1e5 and the swaps of
-commit e095425, judged by the sign-off configuration and checks of commit
-2c703a9. The whole sign-off runs of top run 20 used the testbench of
-commit 51c68cc; slice run P's used that of this file's commit. Rows that
-name older runs have not been measured again.
+names (`runs/runs.rst`). Slice rows come from slice run P (flow of commit
+a6f6fa9 with its two repair passes). Top, flat and cross-level rows come
+from top run 23 on slice run P's views (flow of commit f5254df, repair
+and swaps of commit 400261a),
+judged by the sign-off configuration and checks of commit 400261a. Rows
+that name older runs have not been measured again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.632 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
 | Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL |
-| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 20 with its repairs and swaps |
+| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 23 with its repair and swaps |
 | Mutants | 85% of all, 70% in control | 100% (30 of 30), 100% (20 of 20) | `make mutants`, `runs/mutants.rst` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
-| Top balanced to the slices | gap as small as buffers allow | 12 trunk delay buffers; fabric tree 8 delay cells | top run 17, `runs/top-route.rst` |
-| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 41.6 ps at SS, 42.1 ps at FF | `scripts/clock_skew.tcl`, slice run N with its repair, top run 20 with its repairs and swaps |
-| SLVT share | at most 35% of cells | 14.07% slice, 12.55% top, 13.46% design; slice run P alone 13.97% | `scripts/slvt_share.tcl`, slice run N with its repair, top run 20 with its repairs and swaps |
-| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.85% slice, 1.94% top, 2.80% in all (sign-off's own analysis of the top, with the memories' power counted twice: 2.93%, VSS 3.75%) | `scripts/ir_split.sh`, slice run N with its repair, top run 20 with its repairs and swaps |
-| Static IR drop, VDDPLL | 2% | 0.93% (sign-off, with the PLL's power counted twice: 1.88%) | same |
-| Slice port budgets against the routed top | the slice is built for what the top takes | 11 of 12 groups; the write inputs take up to 48.2% against 43% | `scripts/port_budgets.sh`, slice run N with its repair, top run 20 with its repairs and swaps |
-| Flat timing, both routed levels with SPEF | WNS at least 0 | setup +5.2 ps at SS func, +119.2 at TT, +175.5 at FF, shift at least +846.2; hold at least +10.0 ps (FF) | `scripts/flat_timing.sh`, slice run N with its repair, top run 20 with its repairs and swaps |
+| Top balanced to the slices | gap as small as buffers allow | 11 trunk delay buffers | top run 23, `runs/top-route.rst` |
+| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 40.7 ps at SS, 35.8 ps at FF | `scripts/clock_skew.tcl`, slice run P with its repair passes, top run 23 with its repair and swaps |
+| SLVT share | at most 35% of cells | 13.97% slice, 12.87% top, 13.53% design | `scripts/slvt_share.tcl`, same |
+| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.81% slice, 1.40% top, 2.21% in all (sign-off's own analysis of the top, with the memories' power counted twice: 2.23%, VSS 3.02%) | `scripts/ir_split.sh`, same |
+| Static IR drop, VDDPLL | 2% | 0.93% | same |
+| Slice port budgets against the routed top | the slice is built for what the top takes | 9 of 12 groups; reset input 67% against 54%, configuration input 56% against 51% and earliest 8.28% against 9% | `scripts/port_budgets.sh`, same |
+| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -7.9 ps at SS func (output `tile_data[574]`), +99.0 at TT, +160.0 at FF, shift at least +857.3; hold at least +4.2 ps (FF func) | `scripts/flat_timing.sh`, same |
 | Slice global route | no overflow | 0 (368,576 um) | slice run P |
 | Slice detailed route | no violation | 0 after 8 iterations; 0 after each repair pass's route from the kept guides (325,821 um) | slice run P, `runs/slice-route.rst` |
-| Top global route | no overflow | 0 (969,392 um); the repair's incremental routes left 0 congested cells | top run 20 |
-| Top detailed route | no violation | 0 after 10 iterations (850,405 um); 0 after 5 and 7 iterations of the two repairs' routes of their changed nets (853,619 um); the swaps change no wire | top run 20 with its repairs, `runs/top-route.rst` |
-| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run N with its repair, top run 20 with its repairs and swaps |
+| Top global route | no overflow | 0 (974,584 um); the repair's incremental routes left 0 congested cells | top run 23 |
+| Top detailed route | no violation | 0 after 8 iterations (856,228 um); 0 after 5 iterations of the repair's route of its changed nets; the swaps change no wire | top run 23 with its repair, `runs/top-route.rst` |
+| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run P with its repair passes, top run 23 with its repair and swaps |
 | Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 27 passed | slice run P with its two repair passes on the routed database, `signoff run signoff/agu_slice.toml` |
 | Slice setup, worst of SS, TT, FF | WNS at least 0 | +17.7 ps at SS (`wr_data[246]`); TT +135.0, FF +178.8; shift at least +3.05 ns | same |
 | Slice hold, worst corner | at least 0 | +13.7 ps at FF in both modes; SS +27.6, TT +22.5 | same |
@@ -77,49 +77,52 @@ name older runs have not been measured again.
 | Slice DRC, LVS | no violation | DRC and LVS pass | same |
 | Slice utilization | 53% +- 3 | 52.8% routed (3,925 of 7,428 um2); 43.3% placed, projected to 52.8% | `scripts/check_floorplan_slice.tcl`, slice run P with its repair passes |
 | Slice pin channels | at most 10 um | 7.49 um | same |
-| Top floorplan | outline about 1.3 wide to tall, slices mirrored at the die edges, PLL and keep-out at the spine's foot | 421.09 x 323.84 um, aspect 1.300; passes on the placed and tree databases | `scripts/check_floorplan_top.tcl`, top run 22 |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 29 passed; open ir | top run 20 with its repairs and swaps, `signoff run signoff/bootes_agu.toml` |
-| Top DRC, LVS | no violation | DRC and LVS pass; structure, equivalence and RTL checks pass | same |
-| Top setup, worst corner | WNS at least 0 | +12.5 ps at SS func (output `tile_data[572]`; registers +13.0); TT +117.4 (registers +151.3), FF +168.8 (registers +226.4); shift at least +846 | same |
-| Top hold, worst corner | at least 0 | +9.2 ps at FF func, +10.0 in shift; TT +10.4, SS +10.4 | same |
-| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 43.5 ps at FF; clock slew 33.9 ps at TT | same |
-| Top slew, capacitance | at most 0.32 ns, Liberty limits | passes at every corner and mode (worst 0.319 ns at SS); capacitance passes | same |
+| Top floorplan | outline about 1.3 wide to tall, slices mirrored at the die edges, PLL and keep-out at the spine's foot | 421.09 x 323.84 um, aspect 1.300 | `scripts/check_floorplan_top.tcl`, top run 23 with its repair and swaps |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; failed clocks, routing, drc, lvs, record; open ir | top run 23 with its repair and swaps, `signoff run signoff/bootes_agu.toml` |
+| Top DRC, LVS | no violation | one VDDPLL to VSS short on M7 (routing, LVS) and one M7.W.2 marker where the two straps merge; structure, equivalence and RTL checks pass | same |
+| Top setup, worst corner | WNS at least 0 | +9.0 ps at SS func (output `tile_data[574]`; registers +11.5); TT +104.6 (registers +159.5), FF +161.4 (registers +230.7); shift at least +857.6 | same |
+| Top hold, worst corner | at least 0 | +3.6 ps at FF func (`tok_data[24]`), +9.4 in shift; TT +8.5, SS +9.9 | same |
+| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 37.3 ps at FF; clock slew 115.9 ps at TT, 1,703 of 11,001 clock pins over | same |
+| Top slew, capacitance | at most 0.32 ns, Liberty limits | passes at every corner and mode (worst 0.317 ns at SS); capacitance passes | same |
 | Gate-level bench on the top's final netlist | every run passes | all pass | same |
 
 ### Open
 
 The full list, with figures, is `signoff/pending`.
 
-- Top IR (top run 20 with its repairs and swaps): sign-off's analysis
-  gives VDD 2.93% (at `u_slice2`) and VSS 3.75% (at the PLL) against 2%.
-  Sign-off adds the limits' memory power (`power.macro_mw`, 4.0 mW for each
-  `fakeram_256x128` and 1.5 mW for each `fakeram7_256x32`) to the memory
-  models' own Liberty power, about 3.0 mW each, so it loads a slice with
-  84.5 mW where the specification's figures give about 48 mW, and the
-  design with 371.9 mW where they give about 223 mW. The PLL's 3 mW is
-  counted twice in the same way (VDDPLL 1.88%). The locked figures
-  therefore misstate the specification's memory power for this check.
-  `scripts/ir_split.sh`, which replaces each macro's Liberty power with the
-  specification's figure, gives 1.94% for the top grid, 2.80% in all and
-  0.93% on VDDPLL, within their limits. The flow's grid now adds a 1 um
-  strap beside each 2 um M8 and M9 strap, 16 um bump pads and a bottom bump
-  row of the other parity; drawn into run 20's database it gives VDD 2.25%
-  and VSS 3.01% in sign-off's check (`runs/top-route.rst`). Top run 22 is
-  its first routed run.
-- Top run 22, on slice run P's views: its detailed route did not converge
-  (41 violations after 9 iterations, run 20: 0 after 10) and was stopped.
-  The markers lie at the clock trees of the entry queue's 64 row clock
-  gates, each rooted in a BUFx24, which the next run must thin (`runs/top-route.rst`). Its repairs,
-  its sign-off run and the checks across both levels (port budgets, flat
-  timing, clock skew, IR split, SLVT share, scan shift, weight bus) have
-  not yet run on it, so the rows of these checks still name slice run N
-  and top run 20.
-- Port budgets: the last derivation (slice run N with its repair, top run
-  20 with its repairs and swaps) found the routed top taking up to 48.2% of
-  the period at the write inputs (`wr_*`, budget 49% with the margin),
-  where slice run N was built for 43%. Slice run P is built for 50% and
-  meets setup by +17.7 ps at SS there. The derivation on slice run P and
-  top run 22 is still to run.
+- Top clock slew (top run 23): the entry queue's clock gate copies drive
+  their registers with no buffer, and as ICGx2 their routed wires gave
+  115.9 ps of clock slew at TT. The repair pass now makes each copy ICGx8DC
+  and puts each register on its nearest copy; with run 23's routed
+  parasitics ICGx8DC alone left 65.9 ps at one copy and under 59.4 ps at
+  every other. `gate_clone.tcl` builds ICGx8DC copies from the start.
+- Top short (top run 23): the right PLL ring's ground strap ran 16 nm into
+  its VDDPLL strap on M7, since the main grid's gap that it sits in moved
+  with the 89.2 um spine. The repair pass moves the VDDPLL strap 0.216 um
+  outward with its vias (no signal wire lies there), and `supply.tcl` now
+  keeps the two 0.2 um apart.
+- Top IR: sign-off's analysis gives VDD 2.23% (at `u_slice2`) and VSS
+  3.02% (at the PLL) against 2%. Sign-off adds the limits' memory power
+  (`power.macro_mw`, 4.0 mW for each `fakeram_256x128` and 1.5 mW for each
+  `fakeram7_256x32`) to the memory models' own Liberty power, about 3.0 mW
+  each, so it loads a slice with 84.4 mW where the specification's figures
+  give about 48 mW, and the design with 372.8 mW where they give about
+  223 mW. The locked figures therefore misstate the specification's
+  memory power for this check. `scripts/ir_split.sh`, which replaces each
+  macro's Liberty power with the specification's figure, gives 1.40% for
+  the top grid, 2.21% in all and 0.93% on VDDPLL, within their limits.
+- Flat timing (top run 23 on slice run P): -7.9 ps at SS func at the output
+  `tile_data[574]`, whose output delay counts from a slice register's
+  clock, and -3.1 ps on the write broadcast into `u_slice3`. The top's own
+  sign-off meets both (+9.0 ps).
+- Port budgets: the routed top takes 67% of the period at the slices'
+  reset inputs (the slice is built for 54%) and 56% at the configuration
+  inputs (built for 51%), whose earliest arrival is also 8.28% of the
+  period against the slice's 9%. The write inputs now pass (47.8% against
+  50%).
+- Top repair: the second repair pass that top run 20 had stopped on top run
+  23 with `RSZ-0074` (a net whose stored global route reaches 1 of its 13
+  pins); `make top-eco` runs one pass and the threshold swaps.
 - The top holds about 10,900 flops, so its four scan chains carry 2,750
   flops each against the target of about 1,500; sixteen chains of about
   1,500 cannot hold the design's 28,800 flops.
@@ -130,6 +133,8 @@ The full list, with figures, is `signoff/pending`.
   location ahead of the tree, and each copy drives its part of the
   registers with no buffer (`flow/bootes_agu/gate_clone.tcl`; top run 23:
   244 gates, 1,137 clock cells against run 22's 2,198).
+- Hand-off views (`make handoff`) were written from slice run N and top run
+  20, and have not been written again for slice run P and top run 23.
 - The slice's static drop peaks at a memory clock buffer at the logic
   band's lower edge (0.83% against 1%).
 - The Murphi models run at reduced sizes, listed in `doc/plan.rst`,
@@ -165,16 +170,13 @@ The full list, with figures, is `signoff/pending`.
   the write inputs to 50%), and slice run P signs off against them. `scripts/port_budgets.sh` now holds
   a group to its own entry; before, it merged the catch-all entry's 65%
   into every group and passed groups that the top overran.
-- Hand-off views of both levels (`make handoff`, see Hand-off), written from
-  slice run N and top run 20; they have not been written again for slice
-  run P and top run 22.
 - Mutants: every mutant of the draw is caught. Survivor 27 (the fabric
   clock mux held in functional position) is caught by the `ahb` run's
   register reads on `scan_clk` in shift mode, with `fab_clk` running and
   stopped.
 - `bootes_agu` routed with no router marker and streamed to GDS with the
-  slices' GDS (top run 20); with its repairs and swaps, its whole sign-off
-  run passes 29 checks: slack at every corner and mode, electrical,
+  slices' GDS (top runs 20 and 23). On slice run N's views, top run 20 with
+  its repairs and swaps passed 29 checks of its whole sign-off run: slack at every corner and mode, electrical,
   placement, macros, grid, routing, DRC, LVS, structure, equivalence, RTL,
   corners, parasitics, the constraint checks, the gate-level bench, power,
   crossings, bench, coverage, mutants and record among them, and every
@@ -182,20 +184,18 @@ The full list, with figures, is `signoff/pending`.
   keeps each port on its own net, which ended run 16's doubly driven
   `tile_mask[0]`.
 - Top setup and slew: the threshold swaps on the repaired database
-  (`flow/common/eco_vt.tcl`, the last step of `make top-eco`) gave 9 cells
-  a faster flavour of the same footprint, with no new routing, and took
-  setup at SS from -13.6 to +12.5 ps and the 2 slew pins (0.363 ns) under
-  the limit. The repair now frees the hold cells for the hold repair alone,
+  (`flow/common/eco_vt.tcl`, the last step of `make top-eco`) give cells a
+  faster flavour of the same footprint, with no new routing: on top run 20
+  they took setup at SS from -13.6 to +12.5 ps, and on top run 23 they took
+  its 4 slew pins under the limit with 2 swaps. The repair now frees the hold cells for the hold repair alone,
   so that they no longer serve as wire repeaters.
-- Flat timing across both routed levels passes at every corner and mode
-  (setup +5.2 ps at SS func, hold +10.0 ps at FF).
-- Top clock slew: 33.9 ps at TT, no pin over 60 ps (top run 17: 140.2 ps
-  at 62 pins). The leaf split (`flow/bootes_agu/leaf_split.tcl`) cuts
+- Top clock slew of the tree's leaves: top run 20 gave 33.9 ps at TT, no
+  pin over 60 ps (top run 17: 140.2 ps at 62 pins); top run 23's misses
+  are at the gate copies alone (see Open). The leaf split (`flow/bootes_agu/leaf_split.tcl`) cuts
   every register leaf over 40 um, dummy loads counted, into halves on
   sibling buffers; port skew 43.4 ps against 46.9.
-- Top levels: top run 20 was built on the views and GDS of slice run N
-  with its repair, then signed off; top run 22 is built on those of slice
-  run P.
+- Top levels: top run 23 is built on the views and GDS of slice run P,
+  and sign-off's levels check passes on it.
 - Repair after global routing at both levels
   (`flow/common/post_global_route.tcl`), with `scan_mode` freed for the
   slew repair.
@@ -206,11 +206,10 @@ The full list, with figures, is `signoff/pending`.
   its tied and unread ports under `[[allow]]` with the interface's reasons.
 - Top hold: the repair on the routed database (`make top-eco`) ends with
   plain buffers where hold buffers would break setup at SS, and met hold
-  at every corner and mode of top run 20 (+9.2 ps at FF), the NoC inputs
-  and the scan path that missed at TT included.
+  at every corner and mode of top run 23 (+3.6 ps at FF).
 - Clock skew across both levels: the slice-boundary registers of slice run
-  N with its repair and top run 20 with its repairs lie within 41.6 ps of
-  their mean at SS and 42.1 ps at FF (window 46.9). The check's earlier figures (73.4 and
+  P and top run 23 with its repair and swaps lie within 40.7 ps of their
+  mean at SS and 35.8 ps at FF (window 46.9). The check's earlier figures (73.4 and
   59.6 ps) counted the slice constraints' port driving cell into every
   slice register, about 80 ps at SS, because `set_drive 0` leaves a
   driving cell in place; the slice is now timed with its constraints in
