@@ -105,6 +105,15 @@ if { $reroute ni {all changed guides} } {
 if { $reroute in {changed guides} } {
   source $::env(FASTROUTE_TCL)
   source_step_tcl PRE GLOBAL_ROUTE
+  # A database written by an earlier repair pass can hold global routes
+  # that reach only part of a net's pins: top run 23's second pass stopped
+  # in its setup repair on one (RSZ-0074, 1 of 13 pins). With
+  # ECO_FRESH_GUIDES set, the whole design is routed globally again first;
+  # the detailed wires stay, and only the changed nets are routed again.
+  if { [info exists ::env(ECO_FRESH_GUIDES)] && $::env(ECO_FRESH_GUIDES) } {
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    eco_say "fresh global routes for every net"
+  }
   global_route -start_incremental
 }
 
