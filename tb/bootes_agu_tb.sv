@@ -1414,6 +1414,19 @@ module bootes_agu_tb;
     data = random_elements();
     data[87:80] = 8'hFF;
     push_write(643, data, 126);
+    // a NaN in every lane of every slice (address bits 1:0 pick the slice):
+    // all 32 lanes of blocks 644 and 647, even lanes of 641 and 642, odd
+    // lanes of 645 and 646, each NaN of either sign
+    for (int b = 641; b < 648; b++) begin
+      if (b == 643) continue;
+      data = random_elements();
+      for (int lane = 0; lane < 32; lane++) begin
+        if ((b == 644) || (b == 647) || ((b < 643) && (lane % 2 == 0)) || ((b > 644) && (lane % 2 == 1))) begin
+          data[8*lane +: 8] = (lane % 3 == 0) ? 8'hFF : 8'h7F;
+        end
+      end
+      push_write(b, data, 118 + (b % 8));
+    end
     wait_writes();
     tok_q.push_back(make_entry(5, 0, 8, 1'b1));
     wait_idle(1000, "NaN");
