@@ -53,3 +53,32 @@ in ``scan_clk``'s low half, where only ``fab_clk`` has edges.
 Before the change, the same draw left survivor 27::
 
   note: survivor 27 (all): rtl/agu_clock_mux.sv:19: u_fab_clk_mux.select_func stuck at 1 at pin A2 of u_fab_clk_mux.u_mux
+
+Slice draw
+==========
+
+The slice's sign-off runs its own draw through the same bench, with
+``u_slice0`` as the slice. On slice run P it caught 29 of 30 (96.7%, bar
+85%) and 20 of 20 in control logic, and left one survivor that had not
+been listed::
+
+  note: survivor 23 (all): rtl/agu_rescale_lane.sv:98: 'exponent_q == 4'hf' stuck at 0, in the logic of u_rescale.gen_lane[14].u_lane.lane_nan
+
+The ``errors`` run's NaN blocks had NaN elements in lanes 0, 10 and 31
+only. It now writes a NaN into every lane of every slice (all 32 lanes of
+one block in slices 0 and 3, the even and the odd lanes of two blocks in
+slices 1 and 2), and survivor 23 is caught
+(``signoff run signoff/agu_slice.toml --only mutants -j 3``, 67 s). The
+bench's random stream moved with the new blocks, and the draw now leaves
+survivor 18, which the earlier stream had caught::
+
+  note: survivor 18 (all): rtl/agu_rescale_lane.sv:43: u_rescale.gen_lane[28].u_lane.element[4] inverted in '|element[6:3]', in the logic of u_rescale.gen_lane[28].u_lane.normal (Yosys's $reduce_or, pin A, bit 1 of 4)
+
+It turns exponents 0 and 2 into each other in lane 28's normal flag. A
+trial run of subnormal and smallest normal elements in every lane, three
+blocks a slice with one scale, did not catch it and was not kept: with
+the block at the tile's scale, elements of exponent 0 to 2 are shifted out
+of the 8-bit result whatever their flag. A run that lifts such elements
+into the result's range (through the output bias) is still to be written;
+survivor 18 stays listed until then. The top's draw still catches 30 of
+30 and 20 of 20 with the new blocks.
