@@ -21,7 +21,7 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**: its partition is, its top level is not.
 `agu_slice` (slice run P with its two repair passes on the routed
-database) gives **SIGNOFF PASS**, 27 checks passed and none pending.
+database) gives **SIGNOFF PASS**, 28 checks passed and none pending, against the port budgets widened for top run 23.
 
 The top is now built on slice run P's views (top run 23). Its entry-queue
 clock gates are copied by location ahead of the tree, which took away the
@@ -53,7 +53,7 @@ that name older runs have not been measured again.
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
 | Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL |
 | Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 23 with its repair and swaps |
-| Mutants | 85% of all, 70% in control | 100% (30 of 30), 100% (20 of 20) | `make mutants`, `runs/mutants.rst` |
+| Mutants | 85% of all, 70% in control | top draw 100% (30 of 30), 100% (20 of 20); slice draw 96.7% (29 of 30, survivor 18 listed), 100% (20 of 20) | `make mutants` and the slice's sign-off, `runs/mutants.rst` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
 | Top balanced to the slices | gap as small as buffers allow | 11 trunk delay buffers | top run 23, `runs/top-route.rst` |
@@ -68,8 +68,8 @@ that name older runs have not been measured again.
 | Top global route | no overflow | 0 (974,584 um); the repair's incremental routes left 0 congested cells | top run 23 |
 | Top detailed route | no violation | 0 after 8 iterations (856,228 um); 0 after 5 iterations of the repair's route of its changed nets; the swaps change no wire | top run 23 with its repair, `runs/top-route.rst` |
 | Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run P with its repair passes, top run 23 with its repair and swaps |
-| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 27 passed | slice run P with its two repair passes on the routed database, `signoff run signoff/agu_slice.toml` |
-| Slice setup, worst of SS, TT, FF | WNS at least 0 | +17.7 ps at SS (`wr_data[246]`); TT +135.0, FF +178.8; shift at least +3.05 ns | same |
+| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice run P with its two repair passes on the routed database, `signoff run signoff/agu_slice.toml` |
+| Slice setup, worst of SS, TT, FF | WNS at least 0 | +15.8 ps at SS (`rst_n`, against the reset budget of 60%); TT +129.2, FF +178.8; shift at least +3.05 ns | same, against the budgets of top run 23 |
 | Slice hold, worst corner | at least 0 | +13.7 ps at FF in both modes; SS +27.6, TT +22.5 | same |
 | Slice slew | at most 0.32 ns | passes at every corner; every port meets a buffer | same |
 | Slice clock skew, port skew | port registers within 46.9 ps; clock slew at most 60 ps | skew 29.7 ps, port skew 14.7 ps; clock slew 28.0 ps | same |
@@ -137,6 +137,10 @@ The full list, with figures, is `signoff/pending`.
   20, and have not been written again for slice run P and top run 23.
 - The slice's static drop peaks at a memory clock buffer at the logic
   band's lower edge (0.83% against 1%).
+- Slice mutant survivor 18 (lane 28's normal flag with exponents 0 and 2
+  swapped) is not caught: the bench's elements of exponent 0 to 2 are
+  shifted out of the 8-bit result, and a run that lifts them into range
+  is still to be written (`runs/mutants.rst`).
 - The Murphi models run at reduced sizes, listed in `doc/plan.rst`,
   Verification.
 
