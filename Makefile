@@ -111,9 +111,16 @@ top-final:
 # clock gate copies' drive and nearest copy, and the PLL ring's VDDPLL strap
 # clear of its ground strap (flow/bootes_agu/eco_gate_drive.tcl,
 # eco_pll_ring.tcl; both leave a database built by the present flow as it is).
+# The first pass times the edited clock nets with the parasitics of their
+# old pins, so the gate copies' new arrivals show only once routed (top run
+# 23: hold -26.0 ps at FF after it); a second pass on its result, with the
+# design's global routes made afresh (ECO_FRESH_GUIDES), repairs them, and
+# the swaps follow each pass.
 TOP_ECO_EDITS := flow/bootes_agu/eco_gate_drive.tcl flow/bootes_agu/eco_pll_ring.tcl
 top-eco:
 	$(ALONE) flow/run_bootes_agu.sh eco ECO_EDIT_TCL="$(TOP_ECO_EDITS)"
+	$(ALONE) flow/run_bootes_agu.sh vt VT_SETUP_MARGIN=10
+	$(ALONE) flow/run_bootes_agu.sh eco ECO_INPUT=6_final.odb ECO_FRESH_GUIDES=1
 	$(ALONE) flow/run_bootes_agu.sh vt VT_SETUP_MARGIN=10
 
 # GDS, abstracts, timing models, netlists, parasitics and constraints of both

@@ -209,6 +209,49 @@ group to its own entry, and fell on seven groups against the previous
 constraints (reset, write, drain in both directions, configuration,
 status and the scan outputs) before they were widened.
 
+Routed figures on slice run P and top run 23
+--------------------------------------------
+
+The same derivation on slice run P with its two repair passes and top run
+23 with its repair and threshold swaps:
+
+.. table:: Slice port budgets on the routed levels (slice run P, top run 23)
+
+   =============  =========  =====  =====  ======  =======  ======  ========  ======  ====
+   Port group     Direction  Mode   Ports  Mean %  Worst %  Budget  Earliest  Slice   OK
+   =============  =========  =====  =====  ======  =======  ======  ========  ======  ====
+   reset          input      func       4    56.0     58.7      67        21  9, 54   FAIL
+   write          input      func    1148    34.1     47.8      48         1  -1, 50  PASS
+   element read   input      func     144    24.5     37.0      37         1  -1, 45  PASS
+   scale read     input      func      76    23.7     33.7      34         2  -1, 34  PASS
+   scale return   output     func      52     7.1     21.9      22        -6  -6, 26  PASS
+   exponent       input      func      48    28.8     35.3      39         4  4, 40   PASS
+   drain          input      func      20    34.2     47.1      48         4  3, 48   PASS
+   drain          output     func    1032    31.6     46.1      47        -2  -2, 51  PASS
+   configuration  input      func      24    40.7     55.0      56         8  9, 51   FAIL
+   status         output     func      24    17.3     32.7      33        -2  -2, 36  PASS
+   scan           input      shift     12    52.0     52.5      62         0  0, 63   PASS
+   scan           output     shift     12    50.8     51.5      61         0  0, 62   PASS
+   =============  =========  =====  =====  ======  =======  ======  ========  ======  ====
+
+The write inputs, built for 50%, now pass (47.8% at ``wr_data[16]`` of
+``u_slice3``). The reset and configuration inputs fail. Each fans out
+from registers in the spine to all four slices, and the die grew 15 um
+taller with slice run P's outline, so the top takes more: the reset
+inputs 67% of the period (a mean of 56.0% with the 10% margin; the worst
+port takes 58.7%) against the 54% that the slice was built for, and the
+configuration inputs 56% against 51%, with their earliest change at 8.28%
+of the period (``cfg_inject[1]`` of ``u_slice3``) against the slice's 9%.
+
+The configuration inputs are widened to 8 and 56, and slice run P, routed
+as it is, signs off against them. The reset inputs are widened as far as
+slice run P allows: against 67% it misses setup by 49.8 ps at SS
+(``rst_n`` to ``reset_n``, the slice's reset register), so they stand at
+60%, where it meets setup by +15.8 ps (``runs/slice-route.rst``). The
+reset group therefore still fails the derived budget (67% against 60%),
+although the worst port's 58.7% fits; the slice must be built for the
+reset budget to close it.
+
 The slice's constraints carry these budgets in both files that sign-off
 reads: ``flow/sdc/agu_slice_func.sdc`` and ``flow/sdc/agu_slice_shift.sdc``
 give each group its ``-min`` and ``-max``, and ``signoff/agu_slice.toml``
@@ -224,7 +267,7 @@ against them with the write inputs at 50%.
    [[timing.port]]
    name = ["rst_n"]
    modes = ["func"]
-   input_pct = [9, 54]
+   input_pct = [9, 60]
 
    [[timing.port]]
    name = ["wr_*"]
@@ -260,7 +303,7 @@ against them with the write inputs at 50%.
    [[timing.port]]
    name = ["cfg_*"]
    modes = ["func"]
-   input_pct = [9, 51]
+   input_pct = [8, 56]
 
    [[timing.port]]
    name = ["st_*"]

@@ -388,3 +388,12 @@ last column.
      - 0 after 8 iterations, and after the repair's route of its changed nets (856,330 um); one VDDPLL to VSS short in the PLL ring's supply straps
      - 9,148.1 of cells
      - ``top-route.rst``
+   * - top 23 with the edited repair (gate copies ICGx8DC, PLL ring strap moved), swaps, second repair pass with fresh global routes, swaps
+     - final, whole sign-off run: SIGNOFF FAIL (drc; ir and clocks open)
+     - +9.2 (sign-off, SS func output; registers +12.5)
+     - 0
+     - +5.6 (sign-off, FF func)
+     - 0 (974,584 um)
+     - 0 after each repair pass's route (860,318 um); one V1.S.2 marker in sign-off's DRC
+     - 9,272.0 of cells
+     - ``top-route.rst``

@@ -44,7 +44,7 @@ set_load 5 [all_outputs]
 # Each group's budget is the share of the period that the top takes outside
 # the slice, derived from the top's timing by scripts/port_budgets.sh as
 # doc/budgets.rst describes: the tree estimates of top run 9 and slice run I,
-# widened where the routed top run 20 takes more. The first figure is the -min: the earliest that the top
+# widened where the routed tops of runs 20 and 23 take more. The first figure is the -min: the earliest that the top
 # changes an input, or the latest that it needs an output held, in percent of
 # the period and negative before the edge. The second is the -max.
 set outside [at_mean_arrival core_clk]
@@ -73,7 +73,7 @@ proc constrain_outputs {ports early late} {
 }
 
 # reset
-constrain_inputs rst_n 9 54
+constrain_inputs rst_n 9 60
 
 # write
 constrain_inputs {wr_valid wr_bank[*] wr_row[*] wr_data[*] wr_scale[*] wr_token[*]} -1 50
@@ -93,7 +93,7 @@ constrain_inputs {dr_head[*]} 3 48
 constrain_outputs {dr_valid dr_data[*] dr_error} -2 51
 
 # configuration
-constrain_inputs {cfg_bias[*] cfg_inject[*]} 9 51
+constrain_inputs {cfg_bias[*] cfg_inject[*]} 8 56
 
 # status events
 constrain_outputs {st_parity st_sparity st_token st_nan st_scale st_tag} -2 36

@@ -11,7 +11,7 @@ holds the spine logic, the weight-bus stations and the PLL `core_pll`.
 
 ![Routed agu_slice, slice run P](runs/pictures/agu_slice_route.png)
 
-![Routed bootes_agu, top run 23 with its repair and swaps, slices as their abstracts](runs/pictures/bootes_agu_route.png)
+![Routed bootes_agu, top run 23 with its repairs and swaps, slices as their abstracts](runs/pictures/bootes_agu_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -26,25 +26,24 @@ database) gives **SIGNOFF PASS**, 28 checks passed and none pending, against the
 The top is now built on slice run P's views (top run 23). Its entry-queue
 clock gates are copied by location ahead of the tree, which took away the
 cluster of clock buffers where top run 22's detailed route had stalled:
-top run 23 routed with no violation after 8 iterations. Its whole sign-off
-run (with its repair pass and the threshold swaps, `make top-eco` of
-commit 400261a) gives **SIGNOFF FAIL**: 24 checks passed, slack at every
-corner and mode among them; failed are clocks (clock slew 115.9 ps at TT
-at the gate copies' registers, limit 60), routing, DRC and LVS (one
-VDDPLL to VSS short on M7 in the PLL ring), and record (the die grew with
-the wider spine); `ir` is open as before. A repair pass with two edits of
-the design's own answers the clock slew and the short
-(`flow/bootes_agu/eco_gate_drive.tcl`, `flow/bootes_agu/eco_pll_ring.tcl`);
-it has not yet been through sign-off.
+top run 23 routed with no violation after 8 iterations. With its repair
+pass, which takes two edits of the design's own (the gate copies made
+ICGx8DC, the PLL ring's VDDPLL strap moved clear of its ground strap), the
+threshold swaps and a second repair pass, its whole sign-off run gives
+**SIGNOFF FAIL**: 26 checks passed, slack at every corner and mode, LVS
+and routing among them; failed is DRC, on one V1 spacing marker in the
+spine; open are `ir` (the locked memory power, as before) and clocks (one
+gate copy with 16 registers gives 92.5 ps of clock slew at TT against 60).
 The RTL is frozen at commit 678b9b1; a later RTL change needs a reason
 from a report, a review or a failing test, recorded in `runs/`.
 
 The figures come from the RTL of commit 678b9b1 and the runs that each row
 names (`runs/runs.rst`). Slice rows come from slice run P (flow of commit
 a6f6fa9 with its two repair passes). Top, flat and cross-level rows come
-from top run 23 on slice run P's views (flow of commit f5254df, repair
-and swaps of commit 400261a),
-judged by the sign-off configuration and checks of commit 400261a. Rows
+from top run 23 on slice run P's views (flow of commit f5254df; repair
+pass with the edits of commit 73c9263, second pass of commit 5dbfeb2,
+swaps after each), judged by the sign-off configuration and checks of this
+file's commit. Rows
 that name older runs have not been measured again.
 
 | Target | Limit | Measured | Source |
@@ -52,22 +51,22 @@ that name older runs have not been measured again.
 | Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.632 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
 | Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL |
-| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 23 with its repair and swaps |
+| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 23 with its repairs and swaps |
 | Mutants | 85% of all, 70% in control | top draw 100% (30 of 30), 100% (20 of 20); slice draw 96.7% (29 of 30, survivor 18 listed), 100% (20 of 20) | `make mutants` and the slice's sign-off, `runs/mutants.rst` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
 | Top balanced to the slices | gap as small as buffers allow | 11 trunk delay buffers | top run 23, `runs/top-route.rst` |
-| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 40.7 ps at SS, 35.8 ps at FF | `scripts/clock_skew.tcl`, slice run P with its repair passes, top run 23 with its repair and swaps |
-| SLVT share | at most 35% of cells | 13.97% slice, 12.87% top, 13.53% design | `scripts/slvt_share.tcl`, same |
+| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 41.4 ps at SS, 36.4 ps at FF | `scripts/clock_skew.tcl`, slice run P with its repair passes, top run 23 with its repairs and swaps |
+| SLVT share | at most 35% of cells | 13.97% slice, 12.78% top, 13.50% design | `scripts/slvt_share.tcl`, same |
 | Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.81% slice, 1.40% top, 2.21% in all (sign-off's own analysis of the top, with the memories' power counted twice: 2.23%, VSS 3.02%) | `scripts/ir_split.sh`, same |
 | Static IR drop, VDDPLL | 2% | 0.93% | same |
-| Slice port budgets against the routed top | the slice is built for what the top takes | 9 of 12 groups; reset input 67% against 54%, configuration input 56% against 51% and earliest 8.28% against 9% | `scripts/port_budgets.sh`, same |
-| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -7.9 ps at SS func (output `tile_data[574]`), +99.0 at TT, +160.0 at FF, shift at least +857.3; hold at least +4.2 ps (FF func) | `scripts/flat_timing.sh`, same |
+| Slice port budgets against the routed top | the slice is built for what the top takes | 11 of 12 groups; the reset inputs take 67% against the 60% that slice run P meets | `scripts/port_budgets.sh`, same |
+| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -7.5 ps at SS func (output `tile_data[574]`; write broadcast -2.8), +101.0 at TT, +161.7 at FF, shift at least +857.3; hold at least +4.1 ps (FF func) | `scripts/flat_timing.sh`, same |
 | Slice global route | no overflow | 0 (368,576 um) | slice run P |
 | Slice detailed route | no violation | 0 after 8 iterations; 0 after each repair pass's route from the kept guides (325,821 um) | slice run P, `runs/slice-route.rst` |
 | Top global route | no overflow | 0 (974,584 um); the repair's incremental routes left 0 congested cells | top run 23 |
-| Top detailed route | no violation | 0 after 8 iterations (856,228 um); 0 after 5 iterations of the repair's route of its changed nets; the swaps change no wire | top run 23 with its repair, `runs/top-route.rst` |
-| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run P with its repair passes, top run 23 with its repair and swaps |
+| Top detailed route | no violation | 0 after 8 iterations (856,228 um); 0 after 6 and 4 iterations of the two repair passes' routes of their changed nets; the swaps change no wire | top run 23 with its repairs, `runs/top-route.rst` |
+| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run P with its repair passes, top run 23 with its repairs and swaps |
 | Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice run P with its two repair passes on the routed database, `signoff run signoff/agu_slice.toml` |
 | Slice setup, worst of SS, TT, FF | WNS at least 0 | +15.8 ps at SS (`rst_n`, against the reset budget of 60%); TT +129.2, FF +178.8; shift at least +3.05 ns | same, against the budgets of top run 23 |
 | Slice hold, worst corner | at least 0 | +13.7 ps at FF in both modes; SS +27.6, TT +22.5 | same |
@@ -77,13 +76,13 @@ that name older runs have not been measured again.
 | Slice DRC, LVS | no violation | DRC and LVS pass | same |
 | Slice utilization | 53% +- 3 | 52.8% routed (3,925 of 7,428 um2); 43.3% placed, projected to 52.8% | `scripts/check_floorplan_slice.tcl`, slice run P with its repair passes |
 | Slice pin channels | at most 10 um | 7.49 um | same |
-| Top floorplan | outline about 1.3 wide to tall, slices mirrored at the die edges, PLL and keep-out at the spine's foot | 421.09 x 323.84 um, aspect 1.300 | `scripts/check_floorplan_top.tcl`, top run 23 with its repair and swaps |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; failed clocks, routing, drc, lvs, record; open ir | top run 23 with its repair and swaps, `signoff run signoff/bootes_agu.toml` |
-| Top DRC, LVS | no violation | one VDDPLL to VSS short on M7 (routing, LVS) and one M7.W.2 marker where the two straps merge; structure, equivalence and RTL checks pass | same |
-| Top setup, worst corner | WNS at least 0 | +9.0 ps at SS func (output `tile_data[574]`; registers +11.5); TT +104.6 (registers +159.5), FF +161.4 (registers +230.7); shift at least +857.6 | same |
-| Top hold, worst corner | at least 0 | +3.6 ps at FF func (`tok_data[24]`), +9.4 in shift; TT +8.5, SS +9.9 | same |
-| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 37.3 ps at FF; clock slew 115.9 ps at TT, 1,703 of 11,001 clock pins over | same |
-| Top slew, capacitance | at most 0.32 ns, Liberty limits | passes at every corner and mode (worst 0.317 ns at SS); capacitance passes | same |
+| Top floorplan | outline about 1.3 wide to tall, slices mirrored at the die edges, PLL and keep-out at the spine's foot | 421.09 x 323.84 um, aspect 1.300 | `scripts/check_floorplan_top.tcl`, top run 23 with its repairs and swaps |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed drc; open ir, clocks | top run 23 with its repairs and swaps, `signoff run signoff/bootes_agu.toml --record` |
+| Top DRC, LVS | no violation | LVS passes; DRC: one V1.S.2 marker at (200.77, 109.25) um; routing, structure, equivalence and RTL checks pass | same |
+| Top setup, worst corner | WNS at least 0 | +9.2 ps at SS func (output `tile_data[574]`; registers +12.5); TT +107.0 (registers +157.7), FF +159.5 (registers +232.8); shift at least +857.6 | same |
+| Top hold, worst corner | at least 0 | +5.6 ps at FF func (`tok_data[11]`), +9.7 in shift; TT +12.2, SS +10.3 | same |
+| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 37.5 ps at FF; clock slew 92.5 ps at TT at `g_row[29]`'s gate, 13 of 11,001 clock pins over | same |
+| Top slew, capacitance | at most 0.32 ns, Liberty limits | passes at every corner and mode (worst 0.319 ns at SS); capacitance passes | same |
 | Gate-level bench on the top's final netlist | every run passes | all pass | same |
 
 ### Open
@@ -91,38 +90,44 @@ that name older runs have not been measured again.
 The full list, with figures, is `signoff/pending`.
 
 - Top clock slew (top run 23): the entry queue's clock gate copies drive
-  their registers with no buffer, and as ICGx2 their routed wires gave
-  115.9 ps of clock slew at TT. The repair pass now makes each copy ICGx8DC
-  and puts each register on its nearest copy; with run 23's routed
-  parasitics ICGx8DC alone left 65.9 ps at one copy and under 59.4 ps at
-  every other. `gate_clone.tcl` builds ICGx8DC copies from the start.
-- Top short (top run 23): the right PLL ring's ground strap ran 16 nm into
-  its VDDPLL strap on M7, since the main grid's gap that it sits in moved
-  with the 89.2 um spine. The repair pass moves the VDDPLL strap 0.216 um
-  outward with its vias (no signal wire lies there), and `supply.tcl` now
-  keeps the two 0.2 um apart.
+  their registers with no buffer. As ICGx2 they gave 115.9 ps at TT at
+  1,703 pins; the repair pass made them ICGx8DC and put each register on
+  its nearest copy, and 13 pins remain over 60 ps, all on `g_row[29]`'s
+  original gate, which got 16 registers (92.5 ps). The nearest-copy step
+  takes no count of a gate's loads. `gate_clone.tcl` builds ICGx8DC copies
+  of about 9 registers from the start, for the next run.
+- Top DRC (top run 23 with its repairs): one V1.S.2 marker (corner-to-corner
+  spacing of two V1 cuts) at (200.77, 109.25) um in the spine, in the
+  deck's sample of 284 of 1,419 windows. The short of the first sign-off
+  run is gone: the repair pass moved the PLL ring's VDDPLL strap 0.216 um
+  outward with its vias, and `supply.tcl` now keeps the two straps 0.2 um
+  apart.
 - Top IR: sign-off's analysis gives VDD 2.23% (at `u_slice2`) and VSS
   3.02% (at the PLL) against 2%. Sign-off adds the limits' memory power
   (`power.macro_mw`, 4.0 mW for each `fakeram_256x128` and 1.5 mW for each
   `fakeram7_256x32`) to the memory models' own Liberty power, about 3.0 mW
   each, so it loads a slice with 84.4 mW where the specification's figures
-  give about 48 mW, and the design with 372.8 mW where they give about
+  give about 48 mW, and the design with 373.4 mW where they give about
   223 mW. The locked figures therefore misstate the specification's
   memory power for this check. `scripts/ir_split.sh`, which replaces each
   macro's Liberty power with the specification's figure, gives 1.40% for
   the top grid, 2.21% in all and 0.93% on VDDPLL, within their limits.
-- Flat timing (top run 23 on slice run P): -7.9 ps at SS func at the output
+- Flat timing (top run 23 on slice run P): -7.5 ps at SS func at the output
   `tile_data[574]`, whose output delay counts from a slice register's
-  clock, and -3.1 ps on the write broadcast into `u_slice3`. The top's own
-  sign-off meets both (+9.0 ps).
+  clock, and -2.8 ps on the write broadcast into `u_slice2`. The top's own
+  sign-off meets the output (+9.2 ps).
 - Port budgets: the routed top takes 67% of the period at the slices'
-  reset inputs (the slice is built for 54%) and 56% at the configuration
-  inputs (built for 51%), whose earliest arrival is also 8.28% of the
-  period against the slice's 9%. The write inputs now pass (47.8% against
-  50%).
-- Top repair: the second repair pass that top run 20 had stopped on top run
-  23 with `RSZ-0074` (a net whose stored global route reaches 1 of its 13
-  pins); `make top-eco` runs one pass and the threshold swaps.
+  reset inputs (the worst port 58.9%). Slice run P was built for 54% and
+  signs off against 60% at most (-49.8 ps at SS against 67%), so the
+  constraints hold 60% and the group stays open until the slice is built
+  for it. The configuration inputs now stand at 8 and 56, which slice run
+  P meets.
+- Top repair: a second repair pass on an earlier pass's database stopped
+  on top run 23 with `RSZ-0074` (a net whose stored global route reaches 1
+  of its 13 pins); the pass now routes the design globally afresh first
+  (`ECO_FRESH_GUIDES`). The first pass times the edited clock nets with the
+  parasitics of their old pins, and left hold at -26.0 ps at FF once
+  routed; the second pass repaired it.
 - The top holds about 10,900 flops, so its four scan chains carry 2,750
   flops each against the target of about 1,500; sixteen chains of about
   1,500 cannot hold the design's 28,800 flops.
@@ -133,8 +138,6 @@ The full list, with figures, is `signoff/pending`.
   location ahead of the tree, and each copy drives its part of the
   registers with no buffer (`flow/bootes_agu/gate_clone.tcl`; top run 23:
   244 gates, 1,137 clock cells against run 22's 2,198).
-- Hand-off views (`make handoff`) were written from slice run N and top run
-  20, and have not been written again for slice run P and top run 23.
 - The slice's static drop peaks at a memory clock buffer at the logic
   band's lower edge (0.83% against 1%).
 - Slice mutant survivor 18 (lane 28's normal flag with exponents 0 and 2
@@ -174,7 +177,9 @@ The full list, with figures, is `signoff/pending`.
   the write inputs to 50%), and slice run P signs off against them. `scripts/port_budgets.sh` now holds
   a group to its own entry; before, it merged the catch-all entry's 65%
   into every group and passed groups that the top overran.
-- Mutants: every mutant of the draw is caught. Survivor 27 (the fabric
+- Hand-off views of both levels (`make handoff`, see Hand-off), written
+  from slice run P and top run 23 with its repairs and swaps (26 files).
+- Mutants: every mutant of the top's draw is caught. Survivor 27 (the fabric
   clock mux held in functional position) is caught by the `ahb` run's
   register reads on `scan_clk` in shift mode, with `fab_clk` running and
   stopped.
@@ -210,10 +215,10 @@ The full list, with figures, is `signoff/pending`.
   its tied and unread ports under `[[allow]]` with the interface's reasons.
 - Top hold: the repair on the routed database (`make top-eco`) ends with
   plain buffers where hold buffers would break setup at SS, and met hold
-  at every corner and mode of top run 23 (+3.6 ps at FF).
+  at every corner and mode of top run 23 (+5.6 ps at FF).
 - Clock skew across both levels: the slice-boundary registers of slice run
-  P and top run 23 with its repair and swaps lie within 40.7 ps of their
-  mean at SS and 35.8 ps at FF (window 46.9). The check's earlier figures (73.4 and
+  P and top run 23 with its repairs and swaps lie within 41.4 ps of their
+  mean at SS and 36.4 ps at FF (window 46.9). The check's earlier figures (73.4 and
   59.6 ps) counted the slice constraints' port driving cell into every
   slice register, about 80 ps at SS, because `set_drive 0` leaves a
   driving cell in place; the slice is now timed with its constraints in
