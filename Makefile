@@ -15,7 +15,7 @@ TOP_BUILD := build/bootes_agu
 
 .PHONY: help ci ci-function ci-layout bench mutants coverage model \
         slice-synth slice-gp slice-legal slice-place slice-views \
-        slice-final slice-eco slice-views-final top-synth top-place top-final top-eco handoff \
+        slice-final slice-eco slice-views-final top-synth top-place top-final top-eco top-eco2 handoff \
         signoff-slice signoff-top \
         early early-slice early-top \
         check-floorplan check-floorplan-placed \
@@ -107,21 +107,28 @@ top-final:
 # top run 23 that pass stopped in its setup repair (RSZ-0074, a net whose
 # global route in the first pass's database reaches 1 of its 13 pins), and
 # the first pass had left no hold or capacitance miss (runs/top-route.rst).
-# The repair pass also takes the design's own edits (ECO_EDIT_TCL): the
-# clock gate copies' drive and nearest copy, and the PLL ring's VDDPLL strap
-# clear of its ground strap (flow/bootes_agu/eco_gate_drive.tcl,
-# eco_pll_ring.tcl; both leave a database built by the present flow as it is).
-# The first pass times the edited clock nets with the parasitics of their
-# old pins, so the gate copies' new arrivals show only once routed (top run
-# 23: hold -26.0 ps at FF after it); a second pass on its result, with the
-# design's global routes made afresh (ECO_FRESH_GUIDES), repairs them, and
-# the swaps follow each pass.
-TOP_ECO_EDITS := flow/bootes_agu/eco_gate_drive.tcl flow/bootes_agu/eco_pll_ring.tcl
+# The repair pass can take the design's own edits (TOP_ECO_EDITS, passed as
+# ECO_EDIT_TCL): for a database built before gate_clone.tcl made ICGx8DC
+# copies and supply.tcl kept the PLL ring's straps apart, the copies' drive
+# and the VDDPLL strap (flow/bootes_agu/eco_gate_drive.tcl, eco_pll_ring.tcl;
+# top run 23). A database of the present flow needs neither, and
+# eco_gate_drive.tcl's nearest-copy step takes no count of a copy's loads
+# (top run 23: 16 registers and 92.5 ps of clock slew at one gate), so none
+# is given unless set. An edit pass times the edited clock nets with the
+# parasitics of their old pins, and needs a second pass on its result with
+# fresh global routes (make top-eco2). The pass keeps 20 ps of setup in
+# hand at SS, since flat timing read 16.7 ps less than the top's own
+# timing with the slice views at the output tile_data[574] (top run 23:
+# -7.5 against +9.2 ps), and so do the swaps.
+TOP_ECO_EDITS ?=
+TOP_ECO_MARGIN ?= 20
 top-eco:
-	$(ALONE) flow/run_bootes_agu.sh eco ECO_EDIT_TCL="$(TOP_ECO_EDITS)"
-	$(ALONE) flow/run_bootes_agu.sh vt VT_SETUP_MARGIN=10
-	$(ALONE) flow/run_bootes_agu.sh eco ECO_INPUT=6_final.odb ECO_FRESH_GUIDES=1
-	$(ALONE) flow/run_bootes_agu.sh vt VT_SETUP_MARGIN=10
+	$(ALONE) flow/run_bootes_agu.sh eco ECO_EDIT_TCL="$(TOP_ECO_EDITS)" SETUP_SLACK_MARGIN=$(TOP_ECO_MARGIN)
+	$(ALONE) flow/run_bootes_agu.sh vt VT_SETUP_MARGIN=$(TOP_ECO_MARGIN)
+
+top-eco2:
+	$(ALONE) flow/run_bootes_agu.sh eco ECO_INPUT=6_final.odb ECO_FRESH_GUIDES=1 SETUP_SLACK_MARGIN=$(TOP_ECO_MARGIN)
+	$(ALONE) flow/run_bootes_agu.sh vt VT_SETUP_MARGIN=$(TOP_ECO_MARGIN)
 
 # GDS, abstracts, timing models, netlists, parasitics and constraints of both
 # levels, with the PLL views and the budgets, into build/handoff

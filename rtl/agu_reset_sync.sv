@@ -1,10 +1,19 @@
 // Reset synchronizer
+//
+// COPIES outputs of the one synchronizer, for load groups that lie apart:
+// the first through an OR gate that synthesis shapes with its loads, and
+// each further one through an OR2 cell of its own. The OR is a fixed cell
+// because synthesis would merge two copies of the same expression back into
+// one. The second stage stays a single register, since a synchronizer's
+// first stage feeds one flip-flop and nothing else.
 
-module agu_reset_sync (
-  input  logic clk,
-  input  logic rst_in_n,
-  input  logic scan_mode,
-  output logic rst_out_n
+module agu_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_in_n,
+  input  logic              scan_mode,
+  output logic [COPIES-1:0] rst_out_n
 );
 
   logic stage1;
@@ -22,6 +31,14 @@ module agu_reset_sync (
   end
 
   // hold the reset off during scan
-  assign rst_out_n = stage2 | scan_mode;
+  assign rst_out_n[0] = stage2 | scan_mode;
+
+  for (genvar c = 1; c < COPIES; c++) begin : g_copy
+    OR2x2_ASAP7_75t_R u_or (
+      .A (stage2),
+      .B (scan_mode),
+      .Y (rst_out_n[c])
+    );
+  end
 
 endmodule

@@ -56,6 +56,7 @@ module bootes_agu (
   logic          fab_clk_int;
   logic          core_rst_in_n;
   logic          core_rst_async_n;
+  logic          core_rst_slice_n;
   logic          fab_rst_async_n;
   logic          pll_lock_fab;
   logic          core_ready_fab;
@@ -164,11 +165,14 @@ module bootes_agu (
   // core reset, held while the PLL is unlocked
   assign core_rst_in_n = core_rst_n & pll_lock;
 
-  agu_reset_sync u_core_rst_sync (
+  // the slices' reset comes through an OR gate of its own, so that it
+  // reaches the four slice pins without the buffer tree of the spine's
+  // registers (doc/budgets.rst, reset inputs)
+  agu_reset_sync #(.COPIES(2)) u_core_rst_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_in_n),
     .scan_mode (scan_mode),
-    .rst_out_n (core_rst_async_n)
+    .rst_out_n ({core_rst_slice_n, core_rst_async_n})
   );
 
   agu_reset_sync u_fab_rst_sync (
@@ -370,7 +374,7 @@ module bootes_agu (
   // slices
   agu_slice u_slice0 (
     .clk          (core_clk),
-    .rst_n        (core_rst_async_n),
+    .rst_n        (core_rst_slice_n),
     .wr_valid     (wr_valid[0]),
     .wr_bank      (wr_bank),
     .wr_row       (wr_row),
@@ -414,7 +418,7 @@ module bootes_agu (
 
   agu_slice u_slice1 (
     .clk          (core_clk),
-    .rst_n        (core_rst_async_n),
+    .rst_n        (core_rst_slice_n),
     .wr_valid     (wr_valid[1]),
     .wr_bank      (wr_bank),
     .wr_row       (wr_row),
@@ -458,7 +462,7 @@ module bootes_agu (
 
   agu_slice u_slice2 (
     .clk          (core_clk),
-    .rst_n        (core_rst_async_n),
+    .rst_n        (core_rst_slice_n),
     .wr_valid     (wr_valid[2]),
     .wr_bank      (wr_bank),
     .wr_row       (wr_row),
@@ -502,7 +506,7 @@ module bootes_agu (
 
   agu_slice u_slice3 (
     .clk          (core_clk),
-    .rst_n        (core_rst_async_n),
+    .rst_n        (core_rst_slice_n),
     .wr_valid     (wr_valid[3]),
     .wr_bank      (wr_bank),
     .wr_row       (wr_row),

@@ -15,8 +15,10 @@
 # (64 unless set, which leaves the beat buffer's lane gates of 257 registers
 # to the tree builder), is copied so that each copy clocks the registers of
 # one part of the spread. The parts are found by k-means on the registers'
-# positions, with about GATE_CLONE_GROUP registers a part (9 unless set), and
-# each copy stands at its part's centre. A copy has the same cell and the
+# positions, with about GATE_CLONE_GROUP registers a part (9 unless set);
+# a part over GATE_CLONE_MAX registers (12 unless set) is split again, since
+# top run 23's gate with 16 registers gave 92.5 ps of clock slew at TT. Each
+# copy stands at its part's centre. A copy has the same cell and the
 # same enable, test enable and clock as its original, so every register is
 # clocked as before, by a gate that now lies beside it. The original and its
 # copies are ICGx8DC (GATE_CLONE_MASTER), as each drives its registers
@@ -39,6 +41,7 @@ set dbu [$block getDbUnitsPerMicron]
 set gate_clone_span [expr {([info exists ::env(GATE_CLONE_SPAN)] ? $::env(GATE_CLONE_SPAN) : 40.0) * $dbu}]
 set gate_clone_loads [expr {[info exists ::env(GATE_CLONE_LOADS)] ? $::env(GATE_CLONE_LOADS) : 64}]
 set gate_clone_group [expr {[info exists ::env(GATE_CLONE_GROUP)] ? $::env(GATE_CLONE_GROUP) : 9}]
+set gate_clone_max [expr {[info exists ::env(GATE_CLONE_MAX)] ? $::env(GATE_CLONE_MAX) : 12}]
 set gate_clone_master [[ord::get_db] findMaster [expr {[info exists ::env(GATE_CLONE_MASTER)] ? $::env(GATE_CLONE_MASTER) : "ICGx8DC_ASAP7_75t_R"}]]
 if { $gate_clone_master eq "NULL" } {
   error "gate_clone: no clock gate cell [expr {[info exists ::env(GATE_CLONE_MASTER)] ? $::env(GATE_CLONE_MASTER) : "ICGx8DC_ASAP7_75t_R"}]"
@@ -118,7 +121,28 @@ proc gate_clone_parts {points k} {
   return [lsearch -all -inline -not -exact $parts {}]
 }
 
+# k-means keeps no count of a part's size, so a part over GATE_CLONE_MAX
+# registers is split in two again, until none is over
+proc gate_clone_split {parts} {
+  set done {}
+  while { [llength $parts] } {
+    set part [lindex $parts 0]
+    set parts [lrange $parts 1 end]
+    set halves {}
+    if { [llength $part] > $::gate_clone_max } {
+      set halves [gate_clone_parts $part 2]
+    }
+    if { [llength $halves] == 2 } {
+      lappend parts {*}$halves
+    } else {
+      lappend done $part
+    }
+  }
+  return $done
+}
+
 set gate_clone_gates 0
+set gate_clone_most 0
 set gate_clone_copies 0
 set gate_clone_spans {}
 foreach inst [$block getInsts] {
@@ -148,7 +172,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set k [expr {([llength $points] + $gate_clone_group - 1) / $gate_clone_group}]
-  set parts [gate_clone_parts $points $k]
+  set parts [gate_clone_split [gate_clone_parts $points $k]]
 
   # the original keeps the first part; each further part gets a copy
   set master $gate_clone_master
@@ -159,6 +183,7 @@ foreach inst [$block getInsts] {
     set cy [expr {[tcl::mathop::+ {*}[lmap p $part { lindex $p 2 }]] / [llength $part]}]
     set pxs [lmap p $part { lindex $p 1 }]
     set pys [lmap p $part { lindex $p 2 }]
+    set gate_clone_most [expr {max($gate_clone_most, [llength $part])}]
     lappend gate_clone_spans [expr {([tcl::mathfunc::max {*}$pxs] - [tcl::mathfunc::min {*}$pxs] + [tcl::mathfunc::max {*}$pys] - [tcl::mathfunc::min {*}$pys]) / $dbu}]
     if { $index == 0 } {
       set gate $inst
@@ -204,6 +229,7 @@ if { $gate_clone_gates } {
   set spans [lsort -real $gate_clone_spans]
   puts [format "gate_clone: %d clock gates copied %d times, parts of %.1f to %.1f um half-perimeter (median %.1f)" \
     $gate_clone_gates $gate_clone_copies [lindex $spans 0] [lindex $spans end] [lindex $spans [expr {[llength $spans] / 2}]]]
+  puts "gate_clone: at most $gate_clone_most registers a gate (GATE_CLONE_MAX $gate_clone_max)"
   detailed_placement
   check_placement
   puts "gate_clone: [llength $::gate_clone_detached] register clock pins off their gates while the tree is built"
