@@ -1531,6 +1531,26 @@ module bootes_agu_tb;
     reg_write(REG_ERR_STATUS, 32'h0000_0004);
     check_registers("ERR_STATUS after clearing bit 2");
     clear_status();
+
+    // Gather elements of exponent 0 to 3 with RESCALE_BIAS +7. At the
+    // default bias they round to zero, and a wrong normal flag would not
+    // show. Lane i of the k-th block of each slice holds exponent
+    // (i + k) mod 4, and every lane of every slice sees each exponent at
+    // d = 7 and once more at d = 6 or 5.
+    $display("[%0.3f ns] errors: exponents 0 to 3 in every lane with RESCALE_BIAS +7", $realtime);
+    for (int block = 0; block < 32; block++) begin
+      data = random_elements();
+      for (int i = 0; i < 32; i++) begin
+        data[8*i+3 +: 4] = 4'((i + block / 4) % 4);
+      end
+      push_write(1024 + block, data, (block < 16) ? 140 : 139 - (block / 24));
+    end
+    wait_writes();
+    set_config(7, 7);
+    tok_q.push_back(make_entry(8, 0, 32, 1'b1));
+    wait_idle(1000, "small elements");
+    set_config(7, -2);
+    check_registers("small elements");
     check_registers("errors");
   endtask
 
