@@ -123,13 +123,13 @@ proc gate_clone_parts {points k} {
 
 # k-means keeps no count of a part's size, so a part over GATE_CLONE_MAX
 # registers is split in two again, until none is over
-proc gate_clone_split {parts} {
+proc gate_clone_split {parts max} {
   set done {}
   while { [llength $parts] } {
     set part [lindex $parts 0]
     set parts [lrange $parts 1 end]
     set halves {}
-    if { [llength $part] > $::gate_clone_max } {
+    if { [llength $part] > $max } {
       set halves [gate_clone_parts $part 2]
     }
     if { [llength $halves] == 2 } {
@@ -172,7 +172,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set k [expr {([llength $points] + $gate_clone_group - 1) / $gate_clone_group}]
-  set parts [gate_clone_split [gate_clone_parts $points $k]]
+  set parts [gate_clone_split [gate_clone_parts $points $k] $gate_clone_max]
 
   # the original keeps the first part; each further part gets a copy
   set master $gate_clone_master

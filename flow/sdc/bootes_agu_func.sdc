@@ -56,6 +56,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Slew limit at every pin, the kit cells' input limit (320 ps). The views of
+# the slices and the PLL give their pins none, and without it the slices'
+# reset OR drove the four rst_n pins at 365 ps at SS with no repair (top run
+# 24, global route).
+set_max_transition 320 [current_design]
+
 # The timing view is written with ideal port drive, because
 # write_timing_model would count the driving cell into every arc.
 set timing_view [expr {[info exists ::env(TOP_TIMING_VIEW)] && $::env(TOP_TIMING_VIEW)}]
