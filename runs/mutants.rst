@@ -82,3 +82,35 @@ of the 8-bit result whatever their flag. A run that lifts such elements
 into the result's range (through the output bias) is still to be written;
 survivor 18 stays listed until then. The top's draw still catches 30 of
 30 and 20 of 20 with the new blocks.
+
+Survivor 18 caught
+==================
+
+The ``errors`` run's element codes gave lane ``i`` the exponent's low bits
+``i[4:3]``, so lanes 24 to 31 held exponents 3, 7, 11 and 15 only, never
+the 0 and 2 that survivor 18 swaps. The run now ends with 32 blocks whose
+lane ``i`` in the ``k``-th block of a slice holds exponent ``(i + k) mod
+4``, gathered as one tile with ``RESCALE_BIAS`` at +7: blocks 0 to 15 at
+the tile's largest scale, blocks 16 to 31 one and two below it. At
+``d = 7`` the specification's ``t = E - 10 + d`` puts exponents 0 to 3 at
+``t`` of -2 to 0, inside the 8-bit result, so every lane of every slice
+shows each of them, and the bench's reference model checks them with the
+specification's rounding. The step comes after the run's last status
+clear, so the earlier stream is unchanged; it adds about 210 cycles.
+
+With the RTL of commit cfd58cd and the bench of commit 556065e:
+
+``signoff run signoff/agu_slice.toml --only mutants -j 2`` (91 s)::
+
+  all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+  control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+``signoff run signoff/bootes_agu.toml --only mutants -j 2`` (386 s)::
+
+  all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+  control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+  note: all: set aside by rule, without proof, and redrawn: 15. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+Survivor 18 fails the ``errors`` run with 10 mismatches in lane 28 of the
+new blocks. Coverage stays at 100% of lines and branches at the top
+(``--only coverage``).
