@@ -119,15 +119,20 @@ top-final:
 # fresh global routes (make top-eco2). The pass keeps 20 ps of setup in
 # hand at SS, since flat timing read 16.7 ps less than the top's own
 # timing with the slice views at the output tile_data[574] (top run 23:
-# -7.5 against +9.2 ps), and so do the swaps.
+# -7.5 against +9.2 ps), and so do the swaps. New and resized cells keep a
+# site free at each side (ECO_NEW_PADDING), since top run 24's first pass
+# stopped in its route on a register pin with no access point (DRT-1231);
+# that it did with the free sites as well, so the pass is left out when the
+# routed database has no miss (ECO_SKIP_CLEAN, flow/run_bootes_agu.sh), as
+# top run 24's had none, and the swaps alone take setup towards the margin.
 TOP_ECO_EDITS ?=
 TOP_ECO_MARGIN ?= 20
 top-eco:
-	$(ALONE) flow/run_bootes_agu.sh eco ECO_EDIT_TCL="$(TOP_ECO_EDITS)" SETUP_SLACK_MARGIN=$(TOP_ECO_MARGIN)
+	$(ALONE) ECO_SKIP_CLEAN=1 flow/run_bootes_agu.sh eco ECO_EDIT_TCL="$(TOP_ECO_EDITS)" SETUP_SLACK_MARGIN=$(TOP_ECO_MARGIN) ECO_NEW_PADDING=1
 	$(ALONE) flow/run_bootes_agu.sh vt VT_SETUP_MARGIN=$(TOP_ECO_MARGIN)
 
 top-eco2:
-	$(ALONE) flow/run_bootes_agu.sh eco ECO_INPUT=6_final.odb ECO_FRESH_GUIDES=1 SETUP_SLACK_MARGIN=$(TOP_ECO_MARGIN)
+	$(ALONE) flow/run_bootes_agu.sh eco ECO_INPUT=6_final.odb ECO_FRESH_GUIDES=1 SETUP_SLACK_MARGIN=$(TOP_ECO_MARGIN) ECO_NEW_PADDING=1
 	$(ALONE) flow/run_bootes_agu.sh vt VT_SETUP_MARGIN=$(TOP_ECO_MARGIN)
 
 # GDS, abstracts, timing models, netlists, parasitics and constraints of both

@@ -38,6 +38,24 @@ if [ "$target" = eco ]; then
   echo "bootes_agu: repair on the routed database in $build, figures in $eco"
   topflow run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
     ECO_INPUT=5_route.odb ECO_SPEF="$eco/input.spef" ECO_LABEL=before ECO_REPORT="$eco" "$@"
+  # With ECO_SKIP_CLEAN=1 the pass is left out when the routed database has
+  # no setup, hold, slew or capacitance miss: top run 24's routed database
+  # had none, and its pass stopped in the router on a register pin with no
+  # access point (DRT-1231), with or without a free site beside each new cell
+  if [ "${ECO_SKIP_CLEAN:-0}" = 1 ]; then
+    before=$build/logs/5_4_eco_before.log
+    lines=$(grep -c '^eco: before' "$before" || true)
+    if [ "$lines" -lt 3 ]; then
+      echo "bootes_agu: no figures in $before"
+      exit 1
+    fi
+    if ! grep -E '^eco: before (slow|fast): setup WNS -|^eco: before (slow|fast): .*hold WNS -' "$before" >/dev/null &&
+       grep -E '^eco: before: 0 slew, 0 capacitance misses' "$before" >/dev/null; then
+      echo "bootes_agu: the routed database has no miss, repair pass left out (ECO_SKIP_CLEAN)"
+      grep '^eco: before' "$before"
+      exit 0
+    fi
+  fi
   topflow run RUN_SCRIPT=flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_REPORT="$eco" ECO_REROUTE=changed "$@"
   topflow do-6_report do-gds "$@"
   topflow run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_after \

@@ -250,6 +250,7 @@ if { $hold_left } {
 
 # 4. Legalize the new and resized cells alone.
 set locked {}
+set placed {}
 set new 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -262,9 +263,32 @@ foreach inst [$block getInsts] {
   if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    lappend placed $inst
   }
 }
 eco_say "[llength $locked] cells locked, $new new"
+# ECO_NEW_PADDING sites (0 unless set) stay free at each side of a new or
+# resized cell. Top run 24's pass put its hold buffers against locked
+# registers, and its router then stopped on one register's D pin with no
+# access point (DRT-1231).
+set padding [expr {[info exists ::env(ECO_NEW_PADDING)] ? $::env(ECO_NEW_PADDING) : 0}]
+if { $padding > 0 } {
+  set padded {}
+  foreach inst $placed {
+    set sta_inst [sta::find_instance [$inst getName]]
+    if { $sta_inst ne "NULL" && $sta_inst ne "" } {
+      lappend padded $sta_inst
+    }
+  }
+  if { [llength $padded] != [llength $placed] } {
+    error "eco: [expr {[llength $placed] - [llength $padded]}] moved cells not found for padding"
+  }
+  if { [llength $padded] } {
+    set_placement_padding -instances $padded -left $padding -right $padding
+  }
+  eco_say "[llength $padded] new or resized cells padded by $padding sites"
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
