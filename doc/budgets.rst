@@ -252,6 +252,47 @@ reset group therefore still fails the derived budget (67% against 60%),
 although the worst port's 58.7% fits; the slice must be built for the
 reset budget to close it.
 
+Routed figures on slice run P and top run 24
+--------------------------------------------
+
+Top run 24 gives the slices their reset through an OR cell of its own on
+the synchronizer's second stage, away from the spine's reset tree, and its
+constraints limit the slew at every pin to 320 ps, which the slice pins
+had lacked. The same derivation on slice run P and top run 24 with its
+threshold swaps (``make check-port-budgets``):
+
+.. table:: Slice port budgets on the routed levels (slice run P, top run 24)
+
+   =============  =========  =====  =====  ======  =======  ======  ========  ======  ====
+   Port group     Direction  Mode   Ports  Mean %  Worst %  Budget  Earliest  Slice   OK
+   =============  =========  =====  =====  ======  =======  ======  ========  ======  ====
+   reset          input      func       4    38.8     40.6      49        10  9, 60   PASS
+   write          input      func    1148    36.3     56.8      57         0  -1, 50  FAIL
+   element read   input      func     144    23.1     38.1      39         0  -1, 45  PASS
+   scale read     input      func      76    23.3     32.5      34         0  -1, 34  PASS
+   scale return   output     func      52     8.6     22.7      23        -5  -6, 26  PASS
+   exponent       input      func      48    29.1     33.9      40         4  4, 40   PASS
+   drain          input      func      20    34.0     41.0      45         6  3, 48   PASS
+   drain          output     func    1032    33.4     48.6      49        -1  -2, 51  PASS
+   configuration  input      func      24    39.6     56.4      57         8  8, 57   PASS
+   status         output     func      24    20.6     28.4      31         0  -2, 36  PASS
+   scan           input      shift     12    52.1     52.4      63         0  0, 63   PASS
+   scan           output     shift     12    51.2     51.7      62         0  0, 62   PASS
+   =============  =========  =====  =====  ======  =======  ======  ========  ======  ====
+
+The reset inputs now take 49% (run 23: 67%) and pass. The configuration
+inputs take 57%, one point over their entry; they are widened to 8 and 57,
+and slice run P signs off against that. The write inputs fail: 67 ports
+of ``u_slice2`` and ``u_slice3`` take over 50%, the worst
+``wr_data[103]`` of ``u_slice3`` 56.8%, while the group's mean is 36.3%.
+Their paths run from the write path's registers through an inverter and
+three BUFx2 to the upper slices (374 ps from the register's output to the
+pin at SS), which the top's repair leaves as they are because the top
+times them against the slice's view with +137 ps to spare. Against 57%,
+slice run P misses setup by 47.9 ps at SS (``wr_data[246]``), so the
+budget can't be widened; the top must be built to the write budget, or
+the slice for 57%.
+
 The slice's constraints carry these budgets in both files that sign-off
 reads: ``flow/sdc/agu_slice_func.sdc`` and ``flow/sdc/agu_slice_shift.sdc``
 give each group its ``-min`` and ``-max``, and ``signoff/agu_slice.toml``
@@ -303,7 +344,7 @@ against them with the write inputs at 50%.
    [[timing.port]]
    name = ["cfg_*"]
    modes = ["func"]
-   input_pct = [8, 56]
+   input_pct = [8, 57]
 
    [[timing.port]]
    name = ["st_*"]

@@ -714,3 +714,22 @@ With the reset inputs at 60% and the configuration inputs at 8 and 56::
 Setup at SS is now +15.8 ps, at ``rst_n`` to ``reset_n``; TT +129.2 ps
 and FF +178.8 ps. Hold is unchanged (+13.7 ps at FF). The reset group
 stays open in the port budgets (67% derived, 60% built).
+
+Slice run P against top run 24's budgets
+----------------------------------------
+
+Top run 24 takes 49% of the period at the reset inputs, 57% at the
+configuration inputs and 57% at the write inputs (``doc/budgets.rst``).
+With the write inputs at 57% and the configuration inputs at 57%, slice
+run P missed setup on the write inputs alone
+(``signoff run signoff/agu_slice.toml --only slack -j 3``)::
+
+  fail setup/func/SS: -0.047909 ns (at least 0), wr_data[246] to u_write.write_data[246]$_DFF_P_/D; 17 of 10248 endpoints miss, by 0.2939 ns in all
+
+The write inputs therefore stay at 50%, and the configuration inputs are
+widened to 8 and 57. The whole run on these constraints, with the bench of
+commit 556065e (``signoff run signoff/agu_slice.toml -j 4``)::
+
+  SIGNOFF PASS agu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup at SS stays +15.8 ps (``rst_n``), hold +13.7 ps at FF.

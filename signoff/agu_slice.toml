@@ -18,7 +18,8 @@ sdc = ["flow/sdc/agu_slice_shift.sdc"]
 # Slice port budgets, derived from the top's timing by
 # scripts/port_budgets.sh (doc/budgets.rst; estimates from the tree databases
 # of top run 9 and slice run I, widened where the routed slice run N and top
-# run 20, and slice run P and top run 23, take more). Each entry names the share of the period
+# run 20, slice run P and top run 23, and slice run P and top run 24 (the
+# configuration inputs), take more). Each entry names the share of the period
 # that the top takes outside the slice, -min first and -max second, and the
 # SDC's figures are the same. Where the early figure is negative, the top
 # changes an input, or needs an output held, before the slice's registers
@@ -62,7 +63,7 @@ output_pct = [-2, 51]
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_pct = [8, 56]
+input_pct = [8, 57]
 
 [[timing.port]]
 name = ["st_*"]

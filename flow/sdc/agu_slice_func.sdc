@@ -93,7 +93,7 @@ constrain_inputs {dr_head[*]} 3 48
 constrain_outputs {dr_valid dr_data[*] dr_error} -2 51
 
 # configuration
-constrain_inputs {cfg_bias[*] cfg_inject[*]} 8 56
+constrain_inputs {cfg_bias[*] cfg_inject[*]} 8 57
 
 # status events
 constrain_outputs {st_parity st_sparity st_token st_nan st_scale st_tag} -2 36
