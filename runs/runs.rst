@@ -397,3 +397,12 @@ last column.
      - 0 after each repair pass's route (860,318 um); one V1.S.2 marker in sign-off's DRC
      - 9,272.0 of cells
      - ``top-route.rst``
+   * - top 24 (slice reset through its own OR, gate copies of at most 12, slew limit of 320 ps at every pin), swaps; repair pass left out
+     - final, whole sign-off run: SIGNOFF OPEN (ir)
+     - +16.6 (sign-off, SS func registers; outputs +28.2)
+     - 0
+     - +3.1 (sign-off, FF, both modes)
+     - 0 (990,937 um)
+     - 0 after 7 iterations (870,629 um); no marker in sign-off's DRC
+     - 9,330.7 of cells
+     - ``top-route.rst``

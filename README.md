@@ -11,7 +11,7 @@ holds the spine logic, the weight-bus stations and the PLL `core_pll`.
 
 ![Routed agu_slice, slice run P](runs/pictures/agu_slice_route.png)
 
-![Routed bootes_agu, top run 23 with its repairs and swaps, slices as their abstracts](runs/pictures/bootes_agu_route.png)
+![Routed bootes_agu, top run 24 with its swaps, slices as their abstracts](runs/pictures/bootes_agu_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -21,54 +21,60 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**: its partition is, its top level is not.
 `agu_slice` (slice run P with its two repair passes on the routed
-database) gives **SIGNOFF PASS**, 28 checks passed and none pending, against the port budgets widened for top run 23.
+database) gives **SIGNOFF PASS**, 28 checks passed and none pending,
+against the port budgets derived from the routed top.
 
-The top is now built on slice run P's views (top run 23). Its entry-queue
-clock gates are copied by location ahead of the tree, which took away the
-cluster of clock buffers where top run 22's detailed route had stalled:
-top run 23 routed with no violation after 8 iterations. With its repair
-pass, which takes two edits of the design's own (the gate copies made
-ICGx8DC, the PLL ring's VDDPLL strap moved clear of its ground strap), the
-threshold swaps and a second repair pass, its whole sign-off run gives
-**SIGNOFF FAIL**: 26 checks passed, slack at every corner and mode, LVS
-and routing among them; failed is DRC, on one V1 spacing marker in the
-spine; open are `ir` (the locked memory power, as before) and clocks (one
-gate copy with 16 registers gives 92.5 ps of clock slew at TT against 60).
-The RTL is frozen at commit 678b9b1; a later RTL change needs a reason
-from a report, a review or a failing test, recorded in `runs/`.
+The top is built on slice run P's views (top run 24). Its entry-queue
+clock gates are copied by location ahead of the tree, at most 12
+registers a copy, the slices take their reset through an OR cell of
+their own, and its constraints limit the slew at every pin, slice pins
+among them, to 320 ps. It routed with no violation after 7 iterations;
+its routed database had no setup, hold or slew miss, so the repair pass
+was left out, and the threshold swaps took setup at SS to +20.7 ps. Its
+whole sign-off run gives **SIGNOFF OPEN**: 28 checks passed, slack at
+every corner and mode, clocks, DRC, LVS and routing among them; only `ir`
+is open, on the locked memory power, which misstates the specification.
+Flat timing across both levels passes. Of the project's own checks, the
+port budgets fail on the write inputs alone (the top takes 57% of the
+period against the slice's 50%).
 
-The figures come from the RTL of commit 678b9b1 and the runs that each row
-names (`runs/runs.rst`). Slice rows come from slice run P (flow of commit
-a6f6fa9 with its two repair passes). Top, flat and cross-level rows come
-from top run 23 on slice run P's views (flow of commit f5254df; repair
-pass with the edits of commit 73c9263, second pass of commit 5dbfeb2,
-swaps after each), judged by the sign-off configuration and checks of this
-file's commit. Rows
-that name older runs have not been measured again.
+The RTL was frozen at commit 678b9b1. One change followed, with its
+reason from a report: the slices' reset through its own OR cell (commit
+cfd58cd; the port budgets of top run 23, `runs/top-route.rst`, run 24).
+A later RTL change needs a reason from a report, a review or a failing
+test, recorded in `runs/`.
+
+The figures come from the RTL of commit cfd58cd, the bench of commit
+556065e, and the runs that each row names (`runs/runs.rst`). Slice rows
+come from slice run P (flow of commit a6f6fa9 with its two repair passes).
+Top, flat and cross-level rows come from top run 24 on slice run P's views
+(flow of commit 3596650, swaps after the route), judged by the sign-off
+configuration and checks of this file's commit. Rows that name older runs
+have not been measured again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.632 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
 | Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL |
-| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 23 with its repairs and swaps |
-| Mutants | 85% of all, 70% in control | top draw 100% (30 of 30), 100% (20 of 20); slice draw 96.7% (29 of 30, survivor 18 listed), 100% (20 of 20) | `make mutants` and the slice's sign-off, `runs/mutants.rst` |
+| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 24 with its swaps |
+| Mutants | 85% of all, 70% in control | top draw 100% (30 of 30), 100% (20 of 20); slice draw 100% (30 of 30), 100% (20 of 20) | `make mutants` and the slice's sign-off, `runs/mutants.rst` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
-| Top balanced to the slices | gap as small as buffers allow | 11 trunk delay buffers | top run 23, `runs/top-route.rst` |
-| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 41.4 ps at SS, 36.4 ps at FF | `scripts/clock_skew.tcl`, slice run P with its repair passes, top run 23 with its repairs and swaps |
-| SLVT share | at most 35% of cells | 13.97% slice, 12.78% top, 13.50% design | `scripts/slvt_share.tcl`, same |
-| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.81% slice, 1.40% top, 2.21% in all (sign-off's own analysis of the top, with the memories' power counted twice: 2.23%, VSS 3.02%) | `scripts/ir_split.sh`, same |
+| Top balanced to the slices | gap as small as buffers allow | 11 trunk delay buffers | top run 24, `runs/top-route.rst` |
+| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 30.7 ps at SS, 28.3 ps at FF | `scripts/clock_skew.tcl`, slice run P with its repair passes, top run 24 with its swaps |
+| SLVT share | at most 35% of cells | 13.97% slice, 13.83% top, 13.91% design | `scripts/slvt_share.tcl`, same |
+| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.81% slice, 1.40% top, 2.21% in all (sign-off's own analysis of the top, with the memories' power counted twice: 2.23%, VSS 3.00%) | `scripts/ir_split.sh`, same |
 | Static IR drop, VDDPLL | 2% | 0.93% | same |
-| Slice port budgets against the routed top | the slice is built for what the top takes | 11 of 12 groups; the reset inputs take 67% against the 60% that slice run P meets | `scripts/port_budgets.sh`, same |
-| Flat timing, both routed levels with SPEF | WNS at least 0 | setup -7.5 ps at SS func (output `tile_data[574]`; write broadcast -2.8), +101.0 at TT, +161.7 at FF, shift at least +857.3; hold at least +4.1 ps (FF func) | `scripts/flat_timing.sh`, same |
+| Slice port budgets against the routed top | the slice is built for what the top takes | 11 of 12 groups; the write inputs take 57% against the slice's 50% (reset 49% against 60%) | `scripts/port_budgets.sh`, same |
+| Flat timing, both routed levels with SPEF | WNS at least 0 | setup +15.2 ps at SS func, +139.2 at TT, +201.3 at FF, shift at least +850.1; hold at least +3.1 ps (FF, both modes) | `scripts/flat_timing.sh`, same |
 | Slice global route | no overflow | 0 (368,576 um) | slice run P |
 | Slice detailed route | no violation | 0 after 8 iterations; 0 after each repair pass's route from the kept guides (325,821 um) | slice run P, `runs/slice-route.rst` |
-| Top global route | no overflow | 0 (974,584 um); the repair's incremental routes left 0 congested cells | top run 23 |
-| Top detailed route | no violation | 0 after 8 iterations (856,228 um); 0 after 6 and 4 iterations of the two repair passes' routes of their changed nets; the swaps change no wire | top run 23 with its repairs, `runs/top-route.rst` |
-| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run P with its repair passes, top run 23 with its repairs and swaps |
-| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice run P with its two repair passes on the routed database, `signoff run signoff/agu_slice.toml` |
-| Slice setup, worst of SS, TT, FF | WNS at least 0 | +15.8 ps at SS (`rst_n`, against the reset budget of 60%); TT +129.2, FF +178.8; shift at least +3.05 ns | same, against the budgets of top run 23 |
+| Top global route | no overflow | 0 (990,937 um); the repair's incremental routes left 0 congested cells | top run 24 |
+| Top detailed route | no violation | 0 after 7 iterations (870,629 um); the swaps change no wire | top run 24, `runs/top-route.rst` |
+| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run P with its repair passes, top run 24 with its swaps |
+| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice run P with its two repair passes on the routed database, `signoff run signoff/agu_slice.toml`, with the bench of commit 556065e |
+| Slice setup, worst of SS, TT, FF | WNS at least 0 | +15.8 ps at SS (`rst_n`, against the reset budget of 60%); TT +129.2, FF +178.8; shift at least +3.05 ns | same, against the budgets of top runs 23 and 24 |
 | Slice hold, worst corner | at least 0 | +13.7 ps at FF in both modes; SS +27.6, TT +22.5 | same |
 | Slice slew | at most 0.32 ns | passes at every corner; every port meets a buffer | same |
 | Slice clock skew, port skew | port registers within 46.9 ps; clock slew at most 60 ps | skew 29.7 ps, port skew 14.7 ps; clock slew 28.0 ps | same |
@@ -76,74 +82,60 @@ that name older runs have not been measured again.
 | Slice DRC, LVS | no violation | DRC and LVS pass | same |
 | Slice utilization | 53% +- 3 | 52.8% routed (3,925 of 7,428 um2); 43.3% placed, projected to 52.8% | `scripts/check_floorplan_slice.tcl`, slice run P with its repair passes |
 | Slice pin channels | at most 10 um | 7.49 um | same |
-| Top floorplan | outline about 1.3 wide to tall, slices mirrored at the die edges, PLL and keep-out at the spine's foot | 421.09 x 323.84 um, aspect 1.300 | `scripts/check_floorplan_top.tcl`, top run 23 with its repairs and swaps |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed drc; open ir, clocks | top run 23 with its repairs and swaps, `signoff run signoff/bootes_agu.toml --record` |
-| Top DRC, LVS | no violation | LVS passes; DRC: one V1.S.2 marker at (200.77, 109.25) um; routing, structure, equivalence and RTL checks pass | same |
-| Top setup, worst corner | WNS at least 0 | +9.2 ps at SS func (output `tile_data[574]`; registers +12.5); TT +107.0 (registers +157.7), FF +159.5 (registers +232.8); shift at least +857.6 | same |
-| Top hold, worst corner | at least 0 | +5.6 ps at FF func (`tok_data[11]`), +9.7 in shift; TT +12.2, SS +10.3 | same |
-| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 37.5 ps at FF; clock slew 92.5 ps at TT at `g_row[29]`'s gate, 13 of 11,001 clock pins over | same |
-| Top slew, capacitance | at most 0.32 ns, Liberty limits | passes at every corner and mode (worst 0.319 ns at SS); capacitance passes | same |
+| Top floorplan | outline about 1.3 wide to tall, slices mirrored at the die edges, PLL and keep-out at the spine's foot | 421.09 x 323.84 um, aspect 1.300 | `scripts/check_floorplan_top.tcl`, top run 24 with its swaps |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open ir | top run 24 with its swaps, `signoff run signoff/bootes_agu.toml --record` |
+| Top DRC, LVS | no violation | DRC and LVS pass (no marker in the deck's 284 of 1,419 windows); routing, structure, equivalence and RTL checks pass | same |
+| Top setup, worst corner | WNS at least 0 | +16.6 ps at SS func (registers; outputs +28.2); TT +139.9 (outputs), FF +195.5 (outputs); shift at least +0.85 ns | same |
+| Top hold, worst corner | at least 0 | +3.1 ps at FF in both modes; TT +8.6, SS +9.7 | same |
+| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 32.0 ps at FF, 24.4 at SS; clock slew 51.0 ps at TT, no pin over | same |
+| Top slew, capacitance | at most 0.32 ns, Liberty limits | passes at every corner and mode, with the constraints' 320 ps limit at every pin; capacitance passes | same |
 | Gate-level bench on the top's final netlist | every run passes | all pass | same |
 
 ### Open
 
 The full list, with figures, is `signoff/pending`.
 
-- Top clock slew (top run 23): the entry queue's clock gate copies drive
-  their registers with no buffer. As ICGx2 they gave 115.9 ps at TT at
-  1,703 pins; the repair pass made them ICGx8DC and put each register on
-  its nearest copy, and 13 pins remain over 60 ps, all on `g_row[29]`'s
-  original gate, which got 16 registers (92.5 ps). The nearest-copy step
-  takes no count of a gate's loads. `gate_clone.tcl` builds ICGx8DC copies
-  of about 9 registers from the start, for the next run.
-- Top DRC (top run 23 with its repairs): one V1.S.2 marker (corner-to-corner
-  spacing of two V1 cuts) at (200.77, 109.25) um in the spine, in the
-  deck's sample of 284 of 1,419 windows. The short of the first sign-off
-  run is gone: the repair pass moved the PLL ring's VDDPLL strap 0.216 um
-  outward with its vias, and `supply.tcl` now keeps the two straps 0.2 um
-  apart.
 - Top IR: sign-off's analysis gives VDD 2.23% (at `u_slice2`) and VSS
-  3.02% (at the PLL) against 2%. Sign-off adds the limits' memory power
-  (`power.macro_mw`, 4.0 mW for each `fakeram_256x128` and 1.5 mW for each
-  `fakeram7_256x32`) to the memory models' own Liberty power, about 3.0 mW
-  each, so it loads a slice with 84.4 mW where the specification's figures
-  give about 48 mW, and the design with 373.4 mW where they give about
-  223 mW. The locked figures therefore misstate the specification's
-  memory power for this check. `scripts/ir_split.sh`, which replaces each
-  macro's Liberty power with the specification's figure, gives 1.40% for
-  the top grid, 2.21% in all and 0.93% on VDDPLL, within their limits.
-- Flat timing (top run 23 on slice run P): -7.5 ps at SS func at the output
-  `tile_data[574]`, whose output delay counts from a slice register's
-  clock, and -2.8 ps on the write broadcast into `u_slice2`. The top's own
-  sign-off meets the output (+9.2 ps).
-- Port budgets: the routed top takes 67% of the period at the slices'
-  reset inputs (the worst port 58.9%). Slice run P was built for 54% and
-  signs off against 60% at most (-49.8 ps at SS against 67%), so the
-  constraints hold 60% and the group stays open until the slice is built
-  for it. The configuration inputs now stand at 8 and 56, which slice run
-  P meets.
-- Top repair: a second repair pass on an earlier pass's database stopped
-  on top run 23 with `RSZ-0074` (a net whose stored global route reaches 1
-  of its 13 pins); the pass now routes the design globally afresh first
-  (`ECO_FRESH_GUIDES`). The first pass times the edited clock nets with the
-  parasitics of their old pins, and left hold at -26.0 ps at FF once
-  routed; the second pass repaired it.
+  3.00% (at the PLL) against 2% (top run 24). Sign-off adds the limits'
+  memory power (`power.macro_mw`, 4.0 mW for each `fakeram_256x128` and
+  1.5 mW for each `fakeram7_256x32`) to the memory models' own Liberty
+  power, about 3.0 mW each, so it loads a slice with 84.4 mW where the
+  specification's figures give about 48 mW, and the design with 374.6 mW
+  where they give about 223 mW. The locked figures therefore misstate the
+  specification's memory power for this check. `scripts/ir_split.sh`,
+  which replaces each macro's Liberty power with the specification's
+  figure, gives 1.40% for the top grid, 2.21% in all and 0.93% on VDDPLL,
+  within their limits.
+- Port budgets (top run 24 on slice run P): the write inputs take 57% of
+  the period against the 50% that the slice is built for. 67 ports of the
+  two upper slices take over 50%, the worst `wr_data[103]` of `u_slice3`
+  56.8%, through chains of BUFx2 that the top's repair leaves alone, since
+  it times them against the slice's view with +137 ps to spare. Slice run
+  P misses setup by 47.9 ps against 57%. The top must be built to the
+  budget, or the slice for 57%.
+- Top repair pass: on top run 24's routed database it stopped in its
+  route with `DRT-1231` (a register's D pin with no access point, although
+  the pin has one in the routed database), with and without a free site
+  beside each new cell; the cause is not found. The pass is left out when
+  the routed database has no miss (`ECO_SKIP_CLEAN`), as run 24's had
+  none, so a routed top with a miss would meet the same stop.
 - The top holds about 10,900 flops, so its four scan chains carry 2,750
   flops each against the target of about 1,500; sixteen chains of about
   1,500 cannot hold the design's 28,800 flops.
+- DRC is judged on the deck's sample of 284 of the die's 1,419 windows;
+  run 23 had one V1.S.2 marker there, run 24 none, and the other windows
+  have not been run.
 - The top's tree builder runs without its own latency balancing, which
   crashes on the mux-driven root; gate taps, leaf delays, the leaf split
   and the trunk balance the tree instead. Clock gates whose registers
   lie far apart, such as the entry queue's 64 row gates, are copied by
   location ahead of the tree, and each copy drives its part of the
-  registers with no buffer (`flow/bootes_agu/gate_clone.tcl`; top run 23:
-  244 gates, 1,137 clock cells against run 22's 2,198).
+  registers with no buffer (`flow/bootes_agu/gate_clone.tcl`; top run 24:
+  72 gates copied 160 times, at most 12 registers a gate).
 - The slice's static drop peaks at a memory clock buffer at the logic
   band's lower edge (0.83% against 1%).
-- Slice mutant survivor 18 (lane 28's normal flag with exponents 0 and 2
-  swapped) is not caught: the bench's elements of exponent 0 to 2 are
-  shifted out of the 8-bit result, and a run that lifts them into range
-  is still to be written (`runs/mutants.rst`).
+- Weight bus station 2 sits at 0.29 of the die height, below the plan's
+  centre (the latency check passes).
 - The Murphi models run at reduced sizes, listed in `doc/plan.rst`,
   Verification.
 
@@ -151,8 +143,27 @@ The full list, with figures, is `signoff/pending`.
 
 - Specification, interface and review table (DR-1 to DR-13, R2-1 to R2-6).
 - Python reference model, cycle model and Murphi models (`make model`).
-- Full RTL of both levels, frozen at commit 678b9b1; the nine testbench runs
-  pass at both levels, with 100% line and branch coverage.
+- Full RTL of both levels, frozen at commit 678b9b1, with one change from
+  a report since (commit cfd58cd, the slices' reset); the nine testbench
+  runs pass at both levels, with 100% line and branch coverage.
+- Top clock slew: the gate copies hold at most 12 registers each, and top
+  run 24 gives 51.0 ps at TT at the worst clock pin, none over 60 (top run
+  23: 92.5 ps at a copy with 16 registers).
+- Slice reset budget: the slices take their reset through an OR cell of
+  their own on the synchronizer's second stage, and the top now takes 49%
+  of the period at their `rst_n` pins (top run 23: 67%), within the 60%
+  that slice run P meets.
+- Slew at the slice and PLL pins: the top's constraints of both modes set a
+  limit of 320 ps at every pin, which their views lacked. On top run 23's
+  database the limit fails 358 pins at SS (the write broadcast into the
+  upper slices, up to 0.636 ns); top run 24 passes it at every corner.
+- Flat timing across both routed levels passes at every corner and mode
+  (top run 24 on slice run P: setup +15.2 ps at SS func, hold +3.1 ps at
+  FF).
+- Top DRC: run 24 has no marker in the deck's windows (run 23: one V1.S.2).
+- Slice mutant survivor 18 (lane 28's normal flag with exponents 0 and 2
+  swapped) is caught: the `errors` run gathers elements of exponent 0 to 3
+  in every lane with `RESCALE_BIAS` at +7 (`runs/mutants.rst`).
 - `agu_slice` signs off: slice run P with its two repair passes on the
   routed database, SIGNOFF PASS with every check of the command
   (`runs/slice-route.rst`).
@@ -178,7 +189,7 @@ The full list, with figures, is `signoff/pending`.
   a group to its own entry; before, it merged the catch-all entry's 65%
   into every group and passed groups that the top overran.
 - Hand-off views of both levels (`make handoff`, see Hand-off), written
-  from slice run P and top run 23 with its repairs and swaps (26 files).
+  from slice run P and top run 24 with its swaps (26 files).
 - Mutants: every mutant of the top's draw is caught. Survivor 27 (the fabric
   clock mux held in functional position) is caught by the `ahb` run's
   register reads on `scan_clk` in shift mode, with `fab_clk` running and
@@ -195,15 +206,17 @@ The full list, with figures, is `signoff/pending`.
 - Top setup and slew: the threshold swaps on the repaired database
   (`flow/common/eco_vt.tcl`, the last step of `make top-eco`) give cells a
   faster flavour of the same footprint, with no new routing: on top run 20
-  they took setup at SS from -13.6 to +12.5 ps, and on top run 23 they took
-  its 4 slew pins under the limit with 2 swaps. The repair now frees the hold cells for the hold repair alone,
-  so that they no longer serve as wire repeaters.
+  they took setup at SS from -13.6 to +12.5 ps, on top run 23 they took
+  its 4 slew pins under the limit with 2 swaps, and on top run 24 they
+  took setup at SS from +3.6 to +20.7 ps with 4 swaps. The repair frees
+  the hold cells for the hold repair alone, so that they no longer serve
+  as wire repeaters.
 - Top clock slew of the tree's leaves: top run 20 gave 33.9 ps at TT, no
-  pin over 60 ps (top run 17: 140.2 ps at 62 pins); top run 23's misses
-  are at the gate copies alone (see Open). The leaf split (`flow/bootes_agu/leaf_split.tcl`) cuts
+  pin over 60 ps (top run 17: 140.2 ps at 62 pins), and top run 24 51.0
+  ps at a gate copy. The leaf split (`flow/bootes_agu/leaf_split.tcl`) cuts
   every register leaf over 40 um, dummy loads counted, into halves on
   sibling buffers; port skew 43.4 ps against 46.9.
-- Top levels: top run 23 is built on the views and GDS of slice run P,
+- Top levels: top run 24 is built on the views and GDS of slice run P,
   and sign-off's levels check passes on it.
 - Repair after global routing at both levels
   (`flow/common/post_global_route.tcl`), with `scan_mode` freed for the
@@ -215,10 +228,11 @@ The full list, with figures, is `signoff/pending`.
   its tied and unread ports under `[[allow]]` with the interface's reasons.
 - Top hold: the repair on the routed database (`make top-eco`) ends with
   plain buffers where hold buffers would break setup at SS, and met hold
-  at every corner and mode of top run 23 (+5.6 ps at FF).
+  at every corner and mode of top run 23 (+5.6 ps at FF); top run 24 met
+  hold without it (+3.1 ps at FF).
 - Clock skew across both levels: the slice-boundary registers of slice run
-  P and top run 23 with its repairs and swaps lie within 41.4 ps of their
-  mean at SS and 36.4 ps at FF (window 46.9). The check's earlier figures (73.4 and
+  P and top run 24 with its swaps lie within 30.7 ps of their mean at SS
+  and 28.3 ps at FF (window 46.9). The check's earlier figures (73.4 and
   59.6 ps) counted the slice constraints' port driving cell into every
   slice register, about 80 ps at SS, because `set_drive 0` leaves a
   driving cell in place; the slice is now timed with its constraints in
@@ -254,7 +268,7 @@ Run everything from the repository root. Results go to `build/`.
 | `make slice-gp`, `make slice-place` | `agu_slice` through global placement, and through placement and repair |
 | `make slice-views` | abstract LEF and timing views of the placed slice, one corner a session |
 | `make slice-final`, `make slice-eco`, `make slice-views-final` | `agu_slice` to GDS, the repair on its routed database, and its views from the result |
-| `make top-synth`, `make top-place`, `make top-final`, `make top-eco` | `bootes_agu` synthesis, placement, the run to GDS and the two repair passes on its routed database |
+| `make top-synth`, `make top-place`, `make top-final`, `make top-eco`, `make top-eco2` | `bootes_agu` synthesis, placement, the run to GDS, the repair pass on its routed database (left out when it has no miss) with the threshold swaps, and a second pass for a database with the design's edits |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (see Hand-off) |
 | `make signoff` | both levels to GDS from a clean checkout (both with their repair), the hand-off views, `signoff run` at both levels and `make checks` (about four hours, outside CI) |
 | `make checks` | the project's own checks on the routed databases, logged in `build/checks/` |
