@@ -30,7 +30,8 @@ registers a copy, the slices take their reset through an OR cell of
 their own, and its constraints limit the slew at every pin, slice pins
 among them, to 320 ps. It routed with no violation after 7 iterations;
 its routed database had no setup, hold or slew miss, so the repair pass
-was left out, and the threshold swaps took setup at SS to +20.7 ps. Its
+was left out, and the threshold swaps took setup at SS to +20.7 ps in
+the flow's own extraction (+16.6 ps in sign-off's). Its
 whole sign-off run gives **SIGNOFF OPEN**: 28 checks passed, slack at
 every corner and mode, clocks, DRC, LVS and routing among them; only `ir`
 is open, on the locked memory power, which misstates the specification.
