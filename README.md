@@ -113,7 +113,9 @@ The full list, with figures, is `signoff/pending`.
   56.8%, through chains of BUFx2 that the top's repair leaves alone, since
   it times them against the slice's view with +137 ps to spare. Slice run
   P misses setup by 47.9 ps against 57%. The top must be built to the
-  budget, or the slice for 57%.
+  budget, or the slice for 57%. A probe that swapped the cells of the 25
+  worst paths to SLVT, which needs no new routing, took them 71 to 81 ps
+  earlier (the worst port to about 48%); the hold side is not yet judged.
 - Top repair pass: on top run 24's routed database it stopped in its
   route with `DRT-1231` (a register's D pin with no access point, although
   the pin has one in the routed database), with and without a free site
