@@ -86,7 +86,9 @@
       "+test=errors",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=reg_abort",
+      "+test=pll_restart"
     ]
   },
   "spec": "doc/plan.rst",

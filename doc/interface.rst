@@ -52,7 +52,7 @@ Ports
    ``wt_in``            in    517     core     HBM weight bus from the streamer
    ``wt_out``           out   517     core     weight bus, three cycles later
    ``scan_mode``        in    1       static   selects ``scan_clk`` for both domains
-   ``scan_en``          in    1       scan     shift enable
+   ``scan_en``          in    1       scan     shift enable, held low while ``scan_mode`` is low
    ``scan_in``          in    16      scan     chain inputs, chains 3s to 3s+2 in slice s, 12 to 15 in the top
    ``scan_out``         out   16      scan     chain outputs, tied low in the RTL
    ===================  ====  ======  =======  ================================================================
@@ -140,14 +140,15 @@ Reset and power-up
 ==================
 
 You power the unit up by holding ``core_rst_n`` and ``fab_rst_n`` low together
-for at least three ``fab_clk`` cycles with ``fab_clk`` running. PLL_CTRL then
-holds the PLL out of reset with ``FB_DIV`` = 8, and the core domain leaves
-reset after the PLL locks and ``core_rst_n`` is high. A core reset pulse of
-any length resets the core domain while the core clock runs, but the fabric
-domain sees it only if ``core_rst_n`` stays low for at least three
-``fab_clk`` cycles. The effect of
-each reset on the design's state is given in the Bootes-AGU specification,
-section Resets. The slices enter and leave reset one core clock edge after
+for at least three ``fab_clk`` cycles with ``fab_clk`` running. From power-up
+on, while both are low, PLL_CTRL holds the PLL's ``RESET`` pin high, so
+``LOCK`` and the core clock, and with it ``core_clk_out``, stay low. At the
+first ``fab_clk`` edge after the release ``FB_DIV`` is set to 8, and at the
+next ``RESET`` falls. The core domain leaves reset after the PLL locks and
+``core_rst_n`` is high. A later reset of both domains does the same, and any
+overlap of the two resets counts as one. A core reset pulse of any length
+resets the core domain while the core clock runs. The effect of each reset on
+the design's state is given in the Bootes-AGU specification, section Resets. The slices enter and leave reset one core clock edge after
 the top.
 
 Edges after a reset are counted as follows. R1 is the first core clock edge at
@@ -207,7 +208,7 @@ A fabric register access ends with OKAY and no wait state. A write takes effect
 at the edge that ends its data phase. A core register access holds
 ``ahb_hreadyout`` low while the request crosses to the core domain and the
 acknowledge returns, which takes at most 16 ``fab_clk`` cycles while the core
-domain runs. A write has taken effect in the core domain before its OKAY. A
+domain runs at ``FB_DIV`` = 8. A write has taken effect in the core domain before its OKAY. A
 read returns the register's value at one core clock cycle during the access.
 
 An access ends with the two-cycle ERROR response (``ahb_hreadyout`` low and
@@ -220,8 +221,9 @@ An access ends with the two-cycle ERROR response (``ahb_hreadyout`` low and
   as PLL_STATUS shows them,
 * a core register access that is waiting when CORE_READY falls.
 
-In the first four cases the access has no effect. In the last, a write may
-have reached the core register, but the core reset clears it.
+In the first four cases the ERROR starts without a wait state, and the access
+has no effect. In the last, a write may have reached the core register, but the
+core reset clears it.
 
 Reserved bits read as zero, and writes to them are ignored.
 
@@ -253,10 +255,12 @@ Registers
    PLL_CTRL     0      PLL_RESET     drives the PLL ``RESET`` pin. While it is 1 the core clock
                                      stops and the core domain is in reset.
    PLL_CTRL     13:8   FB_DIV        PLL feedback divider, reset value 8. A write changes it only
-                                     if PLL_RESET was already 1 before the write. Only 8 is
+                                     if PLL_RESET was already 1 before the write. A write that
+                                     changes it must also write PLL_RESET = 1. Only 8 is
                                      timed, and 0 must not be written.
    PLL_STATUS   0      LOCK          PLL lock, synchronized to ``fab_clk``
-   PLL_STATUS   1      CORE_READY    core domain out of reset, synchronized to ``fab_clk``
+   PLL_STATUS   1      CORE_READY    core domain out of reset and its register crossing open,
+                                     synchronized to ``fab_clk``
    CONFIG       2:0    TOKEN_SHIFT   2^TOKEN_SHIFT blocks per token
    CONFIG       11:8   RESCALE_BIAS  rescale bias b, two's complement, reset value -2
    INJECT       0      ELEM_PARITY   while 1, each NoC write stores its eight element parity
@@ -323,8 +327,9 @@ Requests that meet
        AHB transfer has ended. Blocks in flight may use either value of
        TOKEN_SHIFT or INJECT, and a tile may mix them. A new RESCALE_BIAS
        applies to the tiles whose exponent is broadcast after the write, and
-       the lanes and ``tile_exp`` of one tile always use the same bias. You
-       change CONFIG only while no list is in flight.
+       the lanes and ``tile_exp`` of one tile always use the same bias. To
+       give every block of a list one setting, change CONFIG only while no
+       list is in flight.
    * - A PLL_CTRL write with a new ``FB_DIV`` while PLL_RESET is 0
      - PLL_RESET takes the written value, and ``FB_DIV`` is unchanged.
    * - A core register access during a core reset or while the PLL is
@@ -338,7 +343,8 @@ Requests that meet
    * - An access in the first cycle after a fabric reset
      - An address phase at F1 or F2 is ignored. From F3 accesses are served,
        and a core register access first waits until the handshake that was
-       in flight before the reset has returned to idle.
+       in flight before the reset has returned to idle. This first access
+       takes at most 32 ``fab_clk`` cycles.
    * - A fabric reset during a core register write
      - The register holds its old or its new value, never a cleared or mixed
        one. The gather keeps running, and the response is dropped.

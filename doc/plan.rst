@@ -425,8 +425,10 @@ Throughput
 ==========
 
 Peak throughput is four blocks per cycle. On one list of contiguous whole
-tiles with ``tile_ready`` high, the unit must send a beat in every cycle from
-the first beat of the second tile to the last beat of the second-last tile.
+tiles, cut into entries that each hold a multiple of four blocks, with
+``tile_ready`` high, the unit must send a beat in every cycle from the first
+beat of the second tile to the last beat of the second-last tile. An entry
+that ends inside a beat can cost one cycle at the start of a later tile.
 
 The sustained workload must reach 3.5 blocks per cycle, counted as blocks
 delivered over the cycles from the first token handshake to the last beat. It
@@ -443,7 +445,8 @@ uses these settings:
 ``REORDER_DEPTH`` can be set from 4 to 7. Because the slot loop is six edges,
 a depth D below 6 caps each slice at D/6 blocks per cycle and the unit at
 4D/6 (2.67 at 4, 3.33 at 5). That is below the sustained target, and only 6
-and 7 can meet it. The depth is the one whose slice comes nearest the planned
+and 7 can meet it. At a depth D below 6 the peak is about 4D/6 blocks per
+cycle, and the sustained target is 3.5 x D/6 (2.33 at 4, 2.92 at 5). The depth is the one whose slice comes nearest the planned
 24,000 cells. Run synth-1 gave about 15,100 cells per slice at depth 6,
 including the 12 macros, and every depth from 4 to 7 stays well below the
 plan. ``REORDER_DEPTH`` is therefore 7, and the rates below are measured at
@@ -497,7 +500,8 @@ lasts. Each scheduler therefore counts the cycles in which its oldest unissued
 block is kept from issue only by a write claim on its bank. A count returns to
 zero when that block issues, and it restarts from zero when it reaches 8. When
 either count reaches 8, ``noc_wr_ready`` is low in the next cycle, and no write
-claims the bank for the following issue. Both counts are needed. If a tile
+claims the bank for the following issue. The two counts act independently, so
+their gaps can fall in adjacent cycles. Both counts are needed. If a tile
 starts with a block in slice 0, bank 1 and continues with a block in slice 0,
 bank 0 while writes hit bank 0 of slice 0 every cycle, the element scheduler is
 waiting for the tile exponent and only the lookahead's count sees the
@@ -532,7 +536,16 @@ set up before the core clock runs. The core registers (configuration,
 injection, error status and counters) are reached through a four-phase request
 and acknowledge handshake with two-flop synchronizers, with the address and
 data held stable meanwhile. While the core domain is in reset or the PLL is
-unlocked, a core register access ends with an ERROR response. The register map
+unlocked, a core register access ends with an ERROR response.
+
+A core reset closes the crossing at once, with an asynchronous clear of its
+open flag, which is therefore not a scan flop. The crossing opens again only
+after the fabric side has seen it closed, has withdrawn any request with an
+ERROR response, and has acknowledged the reset. The acknowledge toggles a
+reset epoch, so an acknowledge still on its way from an earlier reset cannot
+open it. A request raised before a core reset ends is therefore never
+performed after it, for a reset pulse of any length. PLL_STATUS.CORE_READY
+shows the open flag. The register map
 and the timing of accesses are given in the Bootes-AGU interface document.
 
 Clocks, resets and modes
@@ -589,7 +602,9 @@ insertion delay is not taken from the budget.
    ==============================================  ========  ============================================
    ``core_rst_n`` and ``LOCK``                     core_clk  reset synchronizer (``agu_reset_sync``)
    ``fab_rst_n``                                   fab_clk   reset synchronizer
-   ``LOCK``, core domain ready, ``core_rst_n``     fab_clk   two-flop synchronizers
+   ``LOCK``, crossing open, reset epoch            fab_clk   two-flop synchronizers
+   ``core_rst_n``                                  fab_clk   reset synchronizer
+   epoch acknowledge                               core_clk  two-flop synchronizer
    register request                                core_clk  two-flop synchronizer, address and write data
                                                              held
    register acknowledge                            fab_clk   two-flop synchronizer, read data held
@@ -606,7 +621,8 @@ held in reset until ``core_rst_n`` is high and the PLL is locked. It releases
 on the second core clock edge after both are high. The fabric synchronizer does
 the same with ``fab_rst_n`` on ``fab_clk``. Flops in both domains use a
 synchronous reset from the synchronizer output, because no ASAP7 scan flop has
-an asynchronous reset.
+an asynchronous reset. The register crossing's open flag is the one exception
+(section Registers).
 
 A synchronous reset takes effect one edge late and not at all without a
 clock. ``noc_wr_ready``, ``tok_ready`` and ``tile_valid`` are therefore also
@@ -635,10 +651,18 @@ enters and leaves reset one edge after the top.
        running. A register handshake in flight completes in the core, where a
        write takes effect, and its response is dropped.
    * - both
-     - All of the above, and PLL_CTRL returns to its reset value.
+     - All of the above, and PLL_CTRL returns to its reset value. The PLL's
+       ``RESET`` pin is high while both resets are active, so ``LOCK`` and
+       the core clock, ``core_clk_out`` among its loads, stop low. At the
+       first ``fab_clk`` edge after either reset is released, ``FB_DIV``
+       returns to 8, and at the next edge ``RESET`` falls. The core domain
+       leaves reset after the PLL has locked with ``FB_DIV`` = 8.
 
-PLL_CTRL is reset only when the fabric reset and ``core_rst_n`` (synchronized
-into the fabric domain) are both active. A fabric reset alone cannot stop the
+PLL_CTRL is reset only when the fabric reset and ``core_rst_n`` are both
+active. ``core_rst_n`` reaches the fabric domain through a reset synchronizer
+of its own, so PLL control is in reset from power-up on, before any clock
+edge, and any overlap of the two resets resets it. ``FB_DIV`` changes only at
+an edge at which ``RESET`` is already high and stays high. A fabric reset alone cannot stop the
 core clock. The fabric-side request, address and data flops of the register
 handshake are also reset only when the core reset is active. A fabric reset
 during a core register write then leaves the register with its old or its new

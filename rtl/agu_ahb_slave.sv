@@ -50,6 +50,8 @@ module agu_ahb_slave (
   logic        pll_write_q;
   logic        pll_reset_next;
   logic [5:0]  pll_fb_div_next;
+  logic [1:0]  pll_restart_q;
+  logic        pll_reset_held;
   logic [31:0] fabric_rdata;
 
   logic        core_pending_q;
@@ -85,28 +87,38 @@ module agu_ahb_slave (
     end
   end
 
-  // FB_DIV takes a write only while the PLL is already held in reset.
-  // A data phase that meets a fabric reset writes nothing.
+  // FB_DIV takes a write only while PLL_RESET is already 1. While the
+  // restart after a reset runs, PLL_CTRL holds its reset value, although
+  // the RESET pin is still high. A data phase that meets a fabric reset
+  // writes nothing.
   always_comb begin
-    pll_reset_next = pll_reset;
-    pll_fb_div_next = pll_fb_div;
+    pll_reset_held = pll_reset && (pll_restart_q == 2'd0);
+    pll_reset_next = pll_reset_held;
+    pll_fb_div_next = (pll_restart_q == 2'd0) ? pll_fb_div : 6'd8;
     if (pll_write_q && rst_n) begin
       pll_reset_next = ahb_hwdata[0];
-      if (pll_reset) begin
+      if (pll_reset_held) begin
         pll_fb_div_next = ahb_hwdata[13:8];
       end
     end
   end
 
   // Reset PLL control only when the core reset is asserted as well, so
-  // that a fabric reset alone leaves the core clock running.
+  // that a fabric reset alone leaves the core clock running. The reset
+  // raises RESET, the first edge after it sets FB_DIV to 8, and only a
+  // later edge lowers RESET, because FB_DIV may change only while the
+  // RESET pin is high.
   always_ff @(posedge clk) begin
     if (!pll_ctrl_rst_n) begin
-      pll_reset <= 1'b0;
+      pll_reset <= 1'b1;
+      pll_restart_q <= 2'd2;
+    end else if (pll_restart_q == 2'd2) begin
       pll_fb_div <= 6'd8;
+      pll_restart_q <= 2'd1;
     end else begin
       pll_reset <= pll_reset_next;
       pll_fb_div <= pll_fb_div_next;
+      pll_restart_q <= 2'd0;
     end
   end
 

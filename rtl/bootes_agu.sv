@@ -189,16 +189,14 @@ module bootes_agu (
     .q   (pll_lock_fab)
   );
 
-  agu_sync u_core_ready_fab_sync (
-    .clk (fab_clk_int),
-    .d   (core_rst_async_n),
-    .q   (core_ready_fab)
-  );
-
-  agu_sync u_core_rst_fab_sync (
-    .clk (fab_clk_int),
-    .d   (core_rst_n),
-    .q   (core_rst_pin_fab_n)
+  // Take the core reset pin into the fabric domain with an asynchronous
+  // assert, so that PLL control is in reset from power-up on, before any
+  // clock edge.
+  agu_reset_sync u_core_rst_fab_sync (
+    .clk       (fab_clk_int),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_rst_pin_fab_n)
   );
 
   // PLL control is reset only when both domain resets are asserted

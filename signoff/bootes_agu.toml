@@ -80,8 +80,8 @@ reason = "token entry bits 30:26 are ignored (doc/plan.rst, Token entries)"
 # top run 13's final netlist, each with the design's scheme)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pll.LOCK", "u_reg_crossing.ack_q", "u_reg_crossing.req_q"]
-reason = "PLL lock into fab_clk (PLL_STATUS.LOCK), and the register crossing's request and acknowledge levels, each through a two-stage synchroniser"
+from = ["u_pll.LOCK", "u_reg_crossing.ack_q", "u_reg_crossing.req_q", "u_reg_crossing.ready_q", "u_reg_crossing.epoch_q", "u_reg_crossing.epoch_ack_q"]
+reason = "PLL lock into fab_clk (PLL_STATUS.LOCK), the register crossing's request and acknowledge levels, its open state (PLL_STATUS.CORE_READY) and its reset epoch and the epoch's acknowledge, each through a two-stage synchroniser"
 
 [[crossing]]
 scheme = "reset"
@@ -98,13 +98,13 @@ reason = "core reset, held while the PLL is unlocked: asserted asynchronously, r
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_rst_fab_sync.meta"]
-reason = "the core reset pin seen in the fabric domain, which keeps a request standing through a fabric reset alone"
+to = ["u_core_rst_fab_sync.stage1", "u_core_rst_fab_sync.stage2"]
+reason = "the core reset pin seen in the fabric domain, which resets PLL control together with the fabric reset: asserted asynchronously, so that PLL control is in reset from power-up on, and released through its reset synchroniser"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_rst_sync.stage2", "u_pll.LOCK"]
-reason = "the released core reset and the PLL lock, which hold the core domain's registers in reset"
+from = ["u_pll.LOCK"]
+reason = "the PLL lock, which holds the core domain's registers in reset through the core reset synchroniser"
 
 [[crossing]]
 scheme = "other"

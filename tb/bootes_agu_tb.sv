@@ -492,6 +492,82 @@ module bootes_agu_tb;
     end
   end
 
+  // PLL pins judged at core_clk_out, since the bench stays outside the design
+  bit pll_watch = 1'b1;
+  bit clk_started = 1'b0;
+  realtime clk_rise_last = 0.0;
+  realtime clk_start_time = 0.0;
+  realtime lock_from = 0.0;
+  real clk_period_seen = 0.0;
+  bit lock_stale = 1'b0;
+  bit lock_reported = 1'b0;
+  int unlock_edges = 16;
+
+  // Shift mode puts scan_clk on core_clk_out, and the ports have no meaning
+  // until both resets follow, so the watch ends there.
+  always @(posedge scan_mode) pll_watch = 1'b0;
+
+  // The PLL model holds CLK_OUT low while RESET is high and restarts it at a
+  // REF_CLK edge, and it takes FB_DIV at every REF_CLK edge. A gap of more
+  // than two periods is a restart, and a new period without one means that
+  // FB_DIV changed while RESET was low. The LOCK that the clock ran on
+  // before such a change belongs to the old divider.
+  always @(posedge core_clk_out) begin
+    real gap;
+    if (pll_watch) begin
+      gap = $realtime - clk_rise_last;
+      if (!clk_started || ((clk_period_seen > 0.0) && (gap > 2.0 * clk_period_seen))) begin
+        lock_from = clk_started ? $realtime : ref_period_ns / 2.0;
+        clk_started = 1'b1;
+        clk_start_time = $realtime;
+        clk_period_seen = 0.0;
+        lock_stale = 1'b0;
+        lock_reported = 1'b0;
+      end else if (clk_period_seen == 0.0) begin
+        clk_period_seen = gap;
+      end else if ((gap < 0.97 * clk_period_seen) || (gap > 1.03 * clk_period_seen)) begin
+        fail($sformatf("PLL: core_clk_out period went from %0.4f to %0.4f ns without a stop (FB_DIV with RESET low)",
+                       clk_period_seen, gap));
+        clk_period_seen = gap;
+        lock_stale = 1'b1;
+      end
+      clk_rise_last = $realtime;
+    end
+  end
+
+  // forced unlock, counted as the model counts it
+  always @(posedge ref_clk) begin
+    if (pll_force_unlock) begin
+      unlock_edges = 0;
+    end else if (unlock_edges < 16) begin
+      unlock_edges++;
+    end
+  end
+
+  // LOCK rises on the 16th REF_CLK edge with RESET low, and the clock
+  // starts on the first. At power-up the model counts edges before it knows
+  // the reference period, so the count may begin at the first REF_CLK edge.
+  function automatic bit pll_locked();
+    return clk_started && !lock_stale && (unlock_edges >= 16)
+           && ($realtime >= lock_from + 15.0 * ref_period_ns - 0.01);
+  endfunction
+
+  // no ready output before LOCK with the current divider
+  always @(negedge core_clk_out) begin
+    if (pll_locked()) begin
+      lock_reported = 1'b0;
+    end else if (pll_watch && clk_started && !lock_reported && (tok_ready || noc_wr_ready)) begin
+      lock_reported = 1'b1;
+      if (lock_stale) begin
+        fail($sformatf("PLL: tok_ready %b noc_wr_ready %b with LOCK from before the FB_DIV change", tok_ready,
+                       noc_wr_ready));
+      end else begin
+        fail($sformatf("PLL: tok_ready %b noc_wr_ready %b %0.3f ns after the clock start, before LOCK", tok_ready,
+                       noc_wr_ready, $realtime - clk_start_time));
+      end
+    end
+  end
+
   // AHB-Lite master on fab_clk, or on scan_clk in shift mode, pipelined over a
   // short list of transfers
   wire ahb_clk = scan_mode ? scan_clk : fab_clk;
@@ -2000,6 +2076,149 @@ module bootes_agu_tb;
     check_registers("ahb");
   endtask
 
+  // when the master last saw an address phase taken
+  realtime ahb_taken_time = 0.0;
+  always @(ahb_address_taken) ahb_taken_time = $realtime;
+
+  // core register write cut by a core_rst_n pulse
+  task automatic abort_write(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] reset_value,
+                             input real offset, input real width, input string what);
+    logic [31:0] data;
+    int resp;
+    realtime address_edge;
+
+    // drive the address 0.1 ns after a falling edge, so the next rising edge takes it
+    @(negedge fab_clk);
+    #0.1;
+    address_edge = $realtime + 0.525;
+    ahb_immediate = 1'b1;
+    fork
+      ahb_access(1'b1, addr, 3'd2, value, data, resp);
+      begin
+        #(0.525 + offset);
+        core_rst_n = 1'b0;
+        #(width);
+        core_rst_n = 1'b1;
+      end
+    join
+    model.core_reset();
+    if ((ahb_taken_time < address_edge + 0.62) || (ahb_taken_time > address_edge + 0.63)) begin
+      fail($sformatf("%s: address phase taken %0.3f ns after the planned edge", what,
+                     ahb_taken_time - 0.625 - address_edge));
+    end
+    if (resp != RESP_ERROR) begin
+      fail($sformatf("%s: write of 0x%08h with a %0.1f ns reset %0.2f ns after the address phase gave %s",
+                     what, value, width, offset, resp_name(resp)));
+    end
+
+    // the reset clears a write that reached the register
+    wait_core_ready(200);
+    reg_read(addr, data);
+    if (data != reset_value) begin
+      fail($sformatf("%s: 0x%03h reads 0x%08h after a %0.1f ns reset %0.2f ns after the address phase, expected 0x%08h",
+                     what, addr, data, width, offset, reset_value));
+    end
+  endtask
+
+  task automatic run_reg_abort();
+    real width;
+    real offset;
+    int trials;
+
+    // CONFIG write cut by a core reset pulse of every width
+    trials = 0;
+    for (int w = 0; w < 5; w++) begin
+      case (w)
+        0: width = 0.3;
+        1: width = 0.9;
+        2: width = 1.5;
+        3: width = 2.5;
+        default: width = 12.5;
+      endcase
+      $display("[%0.3f ns] reg_abort: CONFIG write, core_rst_n low for %0.1f ns", $realtime, width);
+      for (int k = 0; k < 16; k++) begin
+        offset = 0.25 * k;
+        reg_write(REG_CONFIG, 32'h0000_0305);
+        reg_check(REG_CONFIG, 32'h0000_0305, "reg_abort: CONFIG before the write");
+        abort_write(REG_CONFIG, 32'h0000_0607, CONFIG_RESET, offset, width, "reg_abort: CONFIG");
+        trials++;
+      end
+    end
+
+    // INJECT and ERR_COUNT writes cut by a 0.6 ns pulse
+    $display("[%0.3f ns] reg_abort: INJECT and ERR_COUNT writes, core_rst_n low for 0.6 ns", $realtime);
+    for (int k = 0; k < 16; k++) begin
+      offset = 0.25 * k;
+      reg_write(REG_INJECT, 32'h0000_0002);
+      reg_check(REG_INJECT, 32'h0000_0002, "reg_abort: INJECT before the write");
+      abort_write(REG_INJECT, 32'h0000_0001, 32'h0, offset, 0.6, "reg_abort: INJECT");
+      reg_write(REG_ERR_COUNT, 32'h0000_1111);
+      reg_check(REG_ERR_COUNT, 32'h0000_1111, "reg_abort: ERR_COUNT before the write");
+      abort_write(REG_ERR_COUNT, 32'h0000_4321, 32'h0, offset, 0.6, "reg_abort: ERR_COUNT");
+      trials += 2;
+    end
+    $display("[%0.3f ns] reg_abort: %0d writes cut by a core reset", $realtime, trials);
+
+    // the unit still gathers
+    set_config(7, -2);
+    preload(0, 63);
+    tok_q.push_back(make_entry(0, 0, 64, 1'b1));
+    wait_idle(1000, "reg_abort gather");
+    check_registers("reg_abort");
+  endtask
+
+  task automatic run_pll_restart();
+    real width;
+    real phase;
+
+    // the clock started at power-up with FB_DIV 8 and has not changed since
+    $display("[%0.3f ns] pll_restart: core clock started at %0.3f ns with period %0.4f ns", $realtime,
+             clk_start_time, clk_period_seen);
+    if ((clk_period_seen < 0.99 * ref_period_ns / 8.0) || (clk_period_seen > 1.01 * ref_period_ns / 8.0)) begin
+      fail($sformatf("pll_restart: core clock started at power-up with period %0.4f ns, expected %0.4f ns",
+                     clk_period_seen, ref_period_ns / 8.0));
+    end
+
+    for (int trial = 0; trial < 8; trial++) begin
+      // FB_DIV 12 by the documented sequence
+      $display("[%0.3f ns] pll_restart: trial %0d, FB_DIV 12", $realtime, trial);
+      reg_write(REG_PLL_CTRL, 32'h0000_0801);
+      model.core_reset();
+      reg_write(REG_PLL_CTRL, 32'h0000_0C01);
+      reg_check(REG_PLL_CTRL, 32'h0000_0C01, "pll_restart: FB_DIV 12 in PLL reset");
+      reg_write(REG_PLL_CTRL, 32'h0000_0C00);
+      wait_core_ready(200);
+      check_core_period(ref_period_ns / 12.0, "pll_restart: FB_DIV 12");
+      reg_check(REG_CONFIG, CONFIG_RESET, "pll_restart: CONFIG after the PLL restart");
+
+      // both resets together, three to six fab_clk cycles, with the core clock running
+      width = 1.25 * (3 + trial % 4);
+      phase = 0.15 + 0.3 * (trial / 2);
+      $display("[%0.3f ns] pll_restart: both resets low for %0.2f ns, %0.2f ns after a fab_clk edge", $realtime,
+               width, phase);
+      @(posedge fab_clk);
+      #(phase);
+      fab_rst_n = 1'b0;
+      core_rst_n = 1'b0;
+      model.core_reset();
+      #(width);
+      fab_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+      wait_fab(4);
+      wait_core_ready(200);
+      reg_check(REG_PLL_CTRL, PLL_CTRL_RESET, "pll_restart: PLL_CTRL after both resets");
+      reg_check(REG_PLL_STATUS, 32'h3, "pll_restart: PLL_STATUS after both resets");
+      check_core_period(ref_period_ns / 8.0, "pll_restart: after both resets");
+    end
+
+    // the unit still gathers
+    set_config(7, -2);
+    preload(0, 63);
+    tok_q.push_back(make_entry(0, 0, 64, 1'b1));
+    wait_idle(1000, "pll_restart gather");
+    check_registers("pll_restart");
+  endtask
+
   // main sequence and watchdog
 
   initial begin
@@ -2029,6 +2248,8 @@ module bootes_agu_tb;
       "core_reset": run_core_reset();
       "fab_reset": run_fab_reset();
       "ahb": run_ahb();
+      "reg_abort": run_reg_abort();
+      "pll_restart": run_pll_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("[%0.3f ns] %s: %0d blocks, %0d lists, %0d beats checked, wt_out checked on %0d cycles",
