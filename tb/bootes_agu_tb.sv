@@ -222,6 +222,7 @@ module bootes_agu_tb;
   logic s_tile_end = 1'b0;
   logic s_tile_last = 1'b0;
   logic [3:0] s_tile_error = '0;
+  bit sampled_in_reset = 1'b0;
   bit hold_pending = 1'b0;
 
   // weight bus history
@@ -379,6 +380,7 @@ module bootes_agu_tb;
     s_tile_end = tile_end;
     s_tile_last = tile_last;
     s_tile_error = tile_error;
+    sampled_in_reset = monitor_off();
     if (tile_valid) begin
       saw_tile_valid = 1'b1;
     end
@@ -431,7 +433,12 @@ module bootes_agu_tb;
     bit list_end;
 
     core_cycle++;
-    if (monitor_off()) begin
+
+    // Take no transfer at power-up from outputs sampled in reset. The core
+    // clock first rises only after both resets are released, and a netlist
+    // run from random values can sample at time zero, before the reset
+    // synchronizers have cleared.
+    if (monitor_off() || (sampled_in_reset && !checks_armed)) begin
       model.core_reset();
       hold_pending = 1'b0;
     end else begin
@@ -517,7 +524,7 @@ module bootes_agu_tb;
     if (pll_watch) begin
       gap = $realtime - clk_rise_last;
       if (!clk_started || ((clk_period_seen > 0.0) && (gap > 2.0 * clk_period_seen))) begin
-        lock_from = clk_started ? $realtime : ref_period_ns / 2.0;
+        lock_from = $realtime;
         clk_started = 1'b1;
         clk_start_time = $realtime;
         clk_period_seen = 0.0;
@@ -545,8 +552,7 @@ module bootes_agu_tb;
   end
 
   // LOCK rises on the 16th REF_CLK edge with RESET low, and the clock
-  // starts on the first. At power-up the model counts edges before it knows
-  // the reference period, so the count may begin at the first REF_CLK edge.
+  // starts on the first.
   function automatic bit pll_locked();
     return clk_started && !lock_stale && (unlock_edges >= 16)
            && ($realtime >= lock_from + 15.0 * ref_period_ns - 0.01);
