@@ -125,6 +125,8 @@ top-final:
 # that it did with the free sites as well, so the pass is left out when the
 # routed database has no miss (ECO_SKIP_CLEAN, flow/run_bootes_agu.sh), as
 # top run 24's had none, and the swaps alone take setup towards the margin.
+# A pass that stops with DRT-1231 runs again with every signal wire taken off
+# and routed from the kept guides (flow/run_bootes_agu.sh).
 TOP_ECO_EDITS ?=
 TOP_ECO_MARGIN ?= 20
 top-eco:

@@ -80,6 +80,36 @@ are bounded by the top's one-period path delay and take none. ``clk`` is the
 clock, and ``scan_mode`` and ``scan_en`` are held by case analysis in both
 modes.
 
+Building the top to the budgets
+===============================
+
+The slice's timing view times an input against what the slice needs inside,
+which is less than its budget whenever the slice meets its constraints with
+slack. A top timed against the view alone can therefore take more of the
+period than the slice was built for, and its repair leaves such paths as
+they are. The top-level flow (``flow/run_bootes_agu.sh``) times the slices
+against budget views instead, which ``flow/bootes_agu/budget_view.py``
+writes from the slice's slow and fast views before each stage. Each
+functional input's setup constraint is raised to at least
+
+.. math::
+
+   T (1 - b_\mathrm{late}) - t_\mathrm{ins,SS} - u_\mathrm{setup}
+
+and its hold constraint to at least
+
+.. math::
+
+   t_\mathrm{ins,FF} + b_\mathrm{early} T - u_\mathrm{hold}
+
+where :math:`b` are the group's budgets from the slice's constraints,
+:math:`t_\mathrm{ins}` the slice's mean register clock arrival that its
+views record, and :math:`u` the top's clock uncertainty, which the budgets
+leave to the slice. A path that meets the budget view then takes no more
+than its group's budget of the period. Sign-off, flat timing and the
+derivation below read the slice's own views. A placed slice's views record
+no insertion delay, so a top built on them (CI) uses them as they are.
+
 Running
 =======
 

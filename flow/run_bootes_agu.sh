@@ -13,6 +13,30 @@ mkdir -p "$build"
 # from top run 23 on, which leaves three cores beside a detailed route.
 cores=${TOP_CORES:-12}
 
+# Time the slices against their input budgets rather than the slack their
+# timing views leave, so that the top takes no more of the period at a slice
+# pin than the slice is built for (top run 24: 57% at the write inputs
+# against 50%). A placed slice's views carry no insertion delay, so they
+# are used as they are.
+slice_views=${SLICE_VIEW_DIR:-build/agu_slice/views}
+if [ -z "${SLICE_LIB_SLOW:-}${SLICE_LIB_FAST:-}" ] && [ -s "$slice_views/agu_slice_slow.insertion" ]; then
+  budget_views=$build/budget_views
+  mkdir -p "$budget_views"
+  uncertainty() {
+    sed -n "s/^set_clock_uncertainty -$1 \([0-9.]*\) .*/\1/p" flow/sdc/bootes_agu_func.sdc | head -n 1
+  }
+  python3 flow/bootes_agu/budget_view.py --check setup --uncertainty "$(uncertainty setup)" \
+    --lib "$slice_views/agu_slice_slow.lib" --insertion "$slice_views/agu_slice_slow.insertion" \
+    --sdc flow/sdc/agu_slice_func.sdc --out "$budget_views/agu_slice_slow.lib"
+  python3 flow/bootes_agu/budget_view.py --check hold --uncertainty "$(uncertainty hold)" \
+    --lib "$slice_views/agu_slice_fast.lib" --insertion "$slice_views/agu_slice_fast.insertion" \
+    --sdc flow/sdc/agu_slice_func.sdc --out "$budget_views/agu_slice_fast.lib"
+  export SLICE_LIB_SLOW=$budget_views/agu_slice_slow.lib
+  export SLICE_LIB_FAST=$budget_views/agu_slice_fast.lib
+else
+  echo "bootes_agu: slice views without insertion delay or given outright, no budget views"
+fi
+
 # a script of its own on the results, which it must not touch
 if [ "$target" = run ]; then
   set -- run "$@"
@@ -56,7 +80,23 @@ if [ "$target" = eco ]; then
       exit 0
     fi
   fi
+  # The router can stop on a pin with no access point among the kept wires
+  # (DRT-1231; top run 24), so such a pass runs again with every signal wire
+  # taken off and routed from the kept guides
   topflow run RUN_SCRIPT=flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_REPORT="$eco" ECO_REROUTE=changed "$@"
+  if ! grep -q '^eco: wrote' "$build/logs/5_5_eco.log"; then
+    if ! grep -q 'DRT-1231' "$build/logs/5_5_eco.log"; then
+      echo "bootes_agu: the repair pass wrote no database, see $build/logs/5_5_eco.log"
+      exit 1
+    fi
+    echo "bootes_agu: the repair pass stopped with DRT-1231, routed again from the kept guides"
+    mv "$build/logs/5_5_eco.log" "$build/logs/5_5_eco_changed.log"
+    topflow run RUN_SCRIPT=flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_REPORT="$eco" ECO_REROUTE=guides "$@"
+    if ! grep -q '^eco: wrote' "$build/logs/5_5_eco.log"; then
+      echo "bootes_agu: the repair pass wrote no database, see $build/logs/5_5_eco.log"
+      exit 1
+    fi
+  fi
   topflow do-6_report do-gds "$@"
   topflow run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_after \
     ECO_INPUT=6_final.odb ECO_SPEF="$eco/output.spef" ECO_LABEL=after ECO_REPORT="$eco" "$@"
@@ -80,11 +120,11 @@ fi
 
 # date results forward where their inputs are unchanged
 source flow/common/stamps.sh
-slice_views=${SLICE_VIEW_DIR:-build/agu_slice/views}
 synth_inputs=(rtl/*.sv flow/sdc/bootes_agu_*.sdc flow/bootes_agu/config.mk)
 place_inputs=(flow/bootes_agu/{geometry,macros,pdn,pins,supply,spine_thin,post_global_place}.tcl
               flow/common/{scan_swap,scan_stitch,scan_enable_repair,report_timing,report_paths,set_rc}.tcl
-              views/core_pll/* "$slice_views"/agu_slice.lef "$slice_views"/agu_slice_*.lib)
+              views/core_pll/* "$slice_views"/agu_slice.lef "$slice_views"/agu_slice_*.lib
+              flow/bootes_agu/budget_view.py flow/sdc/agu_slice_func.sdc)
 # A placed slice's views carry no insertion delay; the tree step asks for it.
 final_inputs=(flow/common/{pre_cts,post_cts,clock_leaf,legalize,post_global_route}.tcl flow/bootes_agu/{pre_cts,gate_clone,post_cts,clock_spread,clock_trunk,gate_taps,leaf_split,leaf_balance}.tcl
               $(ls "$slice_views"/agu_slice_*.insertion 2>/dev/null || true))
