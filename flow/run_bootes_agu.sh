@@ -31,6 +31,8 @@ if [ -z "${SLICE_LIB_SLOW:-}${SLICE_LIB_FAST:-}" ] && [ -s "$slice_views/agu_sli
   python3 flow/bootes_agu/budget_view.py --check hold --uncertainty "$(uncertainty hold)" \
     --lib "$slice_views/agu_slice_fast.lib" --insertion "$slice_views/agu_slice_fast.insertion" \
     --sdc flow/sdc/agu_slice_func.sdc --out "$budget_views/agu_slice_fast.lib"
+  # the tree steps read the insertion delay beside the views
+  cp "$slice_views"/agu_slice_*.insertion "$budget_views"/
   export SLICE_LIB_SLOW=$budget_views/agu_slice_slow.lib
   export SLICE_LIB_FAST=$budget_views/agu_slice_fast.lib
 else
