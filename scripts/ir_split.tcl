@@ -1,7 +1,7 @@
 # Static IR drop split between the levels
 
 set supply_v 0.70
-set budget_pct {agu_slice {VDD 1.0} bootes_agu {VDD 2.0 VDDPLL 2.0}}
+set budget_pct {agu_slice {VDD 1.0 VSS 1.0} bootes_agu {VDD 2.0 VSS 2.0 VDDPLL 2.0}}
 set total_budget_pct 3.0
 set macro_mw {fakeram_256x128 4.0 fakeram7_256x32 1.5 core_pll 3.0}
 set failures 0
@@ -192,6 +192,7 @@ if {$level eq "bootes_agu"} {
 
 # Load the macros with the specification's figures
 set level_macro_mw 0.0
+set pll_mw 0.0
 set macro_counts {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -205,7 +206,9 @@ foreach inst [$block getInsts] {
   set power_mw [dict get $macro_mw $master]
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power_mw / 1000.0}]
   dict incr macro_counts $master
-  if {$master ne "core_pll"} {
+  if {$master eq "core_pll"} {
+    set pll_mw [expr {$pll_mw + $power_mw}]
+  } else {
     set level_macro_mw [expr {$level_macro_mw + $power_mw}]
   }
 }
@@ -409,22 +412,30 @@ foreach run $runs {
   say [format "%s %s fed by %s: %.3f mW drawn, worst drop %.2f mV (%.3f%% of %.2f V), worst pin on %s at (%s, %s) %.2f mV, %d s" \
     $level $net_name $feed [expr {1000.0 * $loaded_w}] $drop_mv $drop_pct $supply_v [lindex $worst 1] [lindex $worst 2] [lindex $worst 3] \
     [expr {1000.0 * [lindex $worst 0]}] [expr {[clock seconds] - $start}]]
-  if {$net_name eq "VDD"} {
-    dict set loaded $feed [expr {1000.0 * $loaded_w}]
+  if {$net_name in {VDD VSS}} {
+    dict set loaded $net_name $feed [expr {1000.0 * $loaded_w}]
   }
   if {![dict exists $drops $net_name] || $drop_mv > [lindex [dict get $drops $net_name] 0]} {
     dict set drops $net_name [list $drop_mv $drop_pct $feed]
   }
 }
 
-# Check the power drawn against the loads
-set expected_mw [expr {$logic_mw + $level_macro_mw}]
-dict for {feed drawn_mw} $loaded {
-  set message [format "%s VDD fed by %s draws %.3f mW of the %.3f mW of logic and macros" $level $feed $drawn_mw $expected_mw]
-  if {abs($drawn_mw - $expected_mw) > 0.01 * $expected_mw} {
-    fail $message
-  } else {
-    say "ok   $message"
+# Check the power drawn against the loads. The PLL returns its current
+# through the core's VSS, so VSS carries it as well.
+dict for {net_name feeds} $loaded {
+  set expected_mw [expr {$logic_mw + $level_macro_mw}]
+  set loads "logic and macros"
+  if {$net_name eq "VSS" && $pll_mw > 0.0} {
+    set expected_mw [expr {$expected_mw + $pll_mw}]
+    set loads "logic, macros and PLL"
+  }
+  dict for {feed drawn_mw} $feeds {
+    set message [format "%s %s fed by %s draws %.3f mW of the %.3f mW of %s" $level $net_name $feed $drawn_mw $expected_mw $loads]
+    if {abs($drawn_mw - $expected_mw) > 0.01 * $expected_mw} {
+      fail $message
+    } else {
+      say "ok   $message"
+    }
   }
 }
 
@@ -486,33 +497,26 @@ dict for {net_name limit} [dict get $budget_pct $level] {
     say "ok   $message"
   }
 }
-if {[dict exists $drops VSS]} {
-  lassign [dict get $drops VSS] drop_mv drop_pct feed
-  say [format "%s VSS %.2f mV, %.3f%% (reported, the specification budgets VDD and VDDPLL)" $level $drop_mv $drop_pct]
-}
 
-# Add the levels on VDD
+# Add the levels on each supply
 if {$level eq "bootes_agu"} {
-  if {[dict exists $slice_figures drop_VDD_pct] && [dict exists $drops VDD]} {
-    set slice_pct [dict get $slice_figures drop_VDD_pct]
-    set slice_mv [dict get $slice_figures drop_VDD_mv]
-    lassign [dict get $drops VDD] top_mv top_pct
+  foreach net_name {VDD VSS} {
+    if {![dict exists $slice_figures drop_${net_name}_pct] || ![dict exists $drops $net_name]} {
+      fail "$net_name sum not formed, the slice or the top figure is missing"
+      continue
+    }
+    set slice_pct [dict get $slice_figures drop_${net_name}_pct]
+    set slice_mv [dict get $slice_figures drop_${net_name}_mv]
+    lassign [dict get $drops $net_name] top_mv top_pct
     set total_pct [expr {$slice_pct + $top_pct}]
-    set message [format "VDD slice %.2f mV + top %.2f mV = %.2f mV, %.3f%% against %.1f%%" \
-      $slice_mv $top_mv [expr {$slice_mv + $top_mv}] $total_pct $total_budget_pct]
-    lappend figures [format "VDD in all %.2f%%" $total_pct]
+    set message [format "%s slice %.2f mV + top %.2f mV = %.2f mV, %.3f%% against %.1f%%" \
+      $net_name $slice_mv $top_mv [expr {$slice_mv + $top_mv}] $total_pct $total_budget_pct]
+    lappend figures [format "%s in all %.2f%%" $net_name $total_pct]
     if {$total_pct > $total_budget_pct} {
       fail $message
     } else {
       say "ok   $message"
     }
-    if {[dict exists $slice_figures drop_VSS_mv] && [dict exists $drops VSS]} {
-      set slice_vss [dict get $slice_figures drop_VSS_mv]
-      set top_vss [lindex [dict get $drops VSS] 0]
-      say [format "VSS slice %.2f mV + top %.2f mV = %.2f mV (reported)" $slice_vss $top_vss [expr {$slice_vss + $top_vss}]]
-    }
-  } else {
-    fail "VDD sum not formed, the slice or the top figure is missing"
   }
 }
 

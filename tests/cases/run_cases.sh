@@ -100,6 +100,15 @@ if make_case tests/cases/ir_few_pins.tcl "$top_odb" "$work/ir_few_pins.odb"; the
   expect_fail ir_few_pins "$log" $? "FAIL agu_slice VDD .* against its share of 1.0%"
 fi
 
+# Slice VSS straps joined to the M6 pins at one strap in four
+echo "cases: ir_vss_few_vias"
+if make_case tests/cases/ir_vss_few_vias.tcl "$slice_odb" "$work/ir_vss_few_vias.odb"; then
+  log=$work/ir_vss_few_vias.log
+  IR_ODB=$work/ir_vss_few_vias.odb IR_TOP_ODB=$top_odb IR_OUT=$work/ir_vss_few_vias \
+    openroad -no_init -no_splash -threads 4 -exit scripts/ir_split.tcl >"$log" 2>&1
+  expect_fail ir_vss_few_vias "$log" $? "FAIL agu_slice VSS .* against its share of 1.0%"
+fi
+
 # One slice clocked 24 buffers late, seen only across the levels
 echo "cases: clock_skew_late_slice"
 if make_case tests/cases/clock_skew_late_slice.tcl "$top_odb" "$work/clock_skew_late_slice.odb"; then
