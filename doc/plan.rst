@@ -850,9 +850,12 @@ limit of 3 and writes to slice 0 only. Free write streams are checked with one
 slice only, because two slices ran past five minutes.
 
 The top-level testbench ``tb/bootes_agu_tb.sv`` is written from this
-specification and the interface document. Its nine runs check every beat at
-the ports against the testbench's own model and check ``wt_out`` against
-``wt_in`` three edges earlier in every cycle.
+specification and the interface document. Its eleven runs check every beat
+at the ports against the testbench's own model and check ``wt_out`` against
+``wt_in`` three edges earlier in every cycle. In every run it also holds the
+PLL's divider and ``LOCK`` to their rules at ``core_clk_out``, and two runs
+cut core register accesses by core reset pulses (``reg_abort``) and reset
+both domains after a change of ``FB_DIV`` (``pll_restart``).
 
 Sizes from the first synthesis
 ==============================

@@ -114,3 +114,20 @@ With the RTL of commit cfd58cd and the bench of commit 556065e:
 Survivor 18 fails the ``errors`` run with 10 mismatches in lane 28 of the
 new blocks. Coverage stays at 100% of lines and branches at the top
 (``--only coverage``).
+
+Register crossing and PLL control
+=================================
+
+With the RTL of commit abfdd14 and the bench of commit a6d9ed2 (eleven
+runs), the top's draw changes with the RTL.
+
+``signoff run signoff/bootes_agu.toml --only mutants -j 4`` (370 s)::
+
+  all 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+  control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+  note: all: set aside by rule, without proof, and redrawn: 15. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+The slice's draw, in the whole sign-off run of slice run Q::
+
+  all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+  control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)

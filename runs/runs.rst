@@ -406,3 +406,12 @@ last column.
      - 0 after 7 iterations (870,629 um); no marker in sign-off's DRC
      - 9,330.7 of cells
      - ``top-route.rst``
+   * - slice Q (slice run P's flow on a new machine, configuration inputs at 8 and 57), two repair passes
+     - final, whole sign-off run: SIGNOFF PASS
+     - +23.6 (sign-off, SS func)
+     - 0
+     - +14.4 (sign-off, FF, both modes)
+     - 0 (368,786 um)
+     - 0 after 7 iterations (326,346 um); 0 after each repair pass's route
+     - 3,917.2 of cells
+     - ``slice-route.rst``

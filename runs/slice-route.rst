@@ -733,3 +733,64 @@ commit 556065e (``signoff run signoff/agu_slice.toml -j 4``)::
   SIGNOFF PASS agu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Setup at SS stays +15.8 ps (``rst_n``), hold +13.7 ps at FF.
+
+Slice run Q: the same flow on a new machine
+===========================================
+
+Slice run Q is ``make slice-final``, ``make slice-eco`` and ``make
+slice-views-final`` from a clean build folder (4 threads), with the
+constraints of commit 5509673: the configuration inputs at 8 and 57,
+which slice run P had only been signed off against, now also drive the
+flow's repair. Global routing ended without overflow (368,786 um), and
+detailed routing reached no violation in 7 iterations (10,366, 1,831,
+1,720, 185, 37, 7, 0), with 326,346 um of wire.
+
+.. table:: Repair on the routed database, flow extraction (slice run Q)
+
+   ============  ==========  ==========  ===========
+   Figure        Routed      First pass  Second pass
+   ============  ==========  ==========  ===========
+   Setup, SS     +21.2 ps    +4.3 ps     +22.6 ps
+   Hold, FF      +1.3 ps     +9.3 ps     +14.4 ps
+   Slew misses   40          4           0
+   New cells                 290         23
+   Nets routed   all, from   all, from
+                 guides      guides
+   ============  ==========  ==========  ===========
+
+Each pass routed every signal wire again from the kept guides and ended
+with no violation. The first pass left four slew pins, as on slice run P,
+and the second cleared them.
+
+Top run 25 was started on views written from this run's routed database
+before its repair passes, so that the top could be placed while the
+passes ran. The abstract is identical, the mean register clock arrival
+moved by under 1 ps at each corner, and the pins' own arcs moved by up to
+69 ps (``wr_scale[5]``, where the repair added hold buffers). The budget
+views that the top is timed against (``doc/budgets.rst``) are unchanged
+by it, within 0.8 ps, at every functional input's setup at SS and hold at
+FF, because each of those is held to its budget and not to the slice's own
+arc. Sign-off and the checks across both levels read the views after the
+repair passes.
+
+The whole sign-off run on the result, with the bench of commit a6d9ed2
+(``make signoff-slice SIGNOFF_JOBS=4``, 18 minutes)::
+
+  SIGNOFF PASS agu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. table:: Slice runs P and Q, sign-off figures
+
+   ===========================  ==============  ==============
+   Figure                       Run P           Run Q
+   ===========================  ==============  ==============
+   Setup, SS func               +15.8 ps        +23.6 ps
+   Setup, TT / FF               +129.2 / +178.8 +132.8 / +178.6
+   Hold, FF                     +13.7 ps        +14.4 ps
+   Port skew, FF                14.7 ps         16.5 ps
+   Clock slew, TT               28.0 ps         29.8 ps
+   Static IR drop, VSS / VDD    0.83% / 0.54%   0.84% / 0.54%
+   Cell area                    3,898.1 um2     3,917.2 um2
+   ===========================  ==============  ==============
+
+The worst setup path is ``wr_data[239]``, against the write budget of 50%.
+The record check finds every main figure within 2% of ``runs/signoff.csv``.

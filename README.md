@@ -9,7 +9,7 @@ in ASAP7 for a core clock of 1.0667 GHz (0.9375 ns) as two levels: four copies
 of the hardened partition `agu_slice` and the top level `bootes_agu`, which
 holds the spine logic, the weight-bus stations and the PLL `core_pll`.
 
-![Routed agu_slice, slice run P](runs/pictures/agu_slice_route.png)
+![Routed agu_slice, slice run Q](runs/pictures/agu_slice_route.png)
 
 ![Routed bootes_agu, top run 24 with its swaps, slices as their abstracts](runs/pictures/bootes_agu_route.png)
 
@@ -20,66 +20,73 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**: its partition is, its top level is not.
-`agu_slice` (slice run P with its two repair passes on the routed
+`agu_slice` (slice run Q with its two repair passes on the routed
 database) gives **SIGNOFF PASS**, 28 checks passed and none pending,
 against the port budgets derived from the routed top.
 
-The top is built on slice run P's views (top run 24). Its entry-queue
-clock gates are copied by location ahead of the tree, at most 12
-registers a copy, the slices take their reset through an OR cell of
-their own, and its constraints limit the slew at every pin, slice pins
-among them, to 320 ps. It routed with no violation after 7 iterations;
-its routed database had no setup, hold or slew miss, so the repair pass
-was left out, and the threshold swaps took setup at SS to +20.7 ps in
-the flow's own extraction (+16.6 ps in sign-off's). Its
-whole sign-off run gives **SIGNOFF OPEN**: 28 checks passed, slack at
-every corner and mode, clocks, DRC, LVS and routing among them; only `ir`
-is open, on the locked memory power, which misstates the specification.
-Flat timing across both levels passes. Of the project's own checks, the
-port budgets fail on the write inputs alone (the top takes 57% of the
-period against the slice's 50%).
+Two RTL faults were mended after the freeze (commit abfdd14): a core
+register write answered ERROR no longer takes effect after a short core
+reset, and the PLL's `FB_DIV` pin now changes only while its `RESET` pin
+is high, at power-up and at every reset of both domains. The top is
+therefore being built again (top run 25, on slice run Q's views). Its
+flow now times the slices against budget views, so that the top takes
+no more of the period at a slice pin than the slice is built for
+(`doc/budgets.rst`); top run 24, timed against the slices' own views, took
+57% of the period at the write inputs against the slice's 50%. Top run 25
+is placed and globally routed with no overflow and is in detailed
+routing; its sign-off and the checks across both levels have not yet run.
+The top rows of the table below still come from top run 24 on the RTL of
+commit cfd58cd, which lacks the two mends.
 
-The RTL was frozen at commit 678b9b1. One change followed, with its
+Top run 24 on slice run P's views gave **SIGNOFF OPEN**: 28 checks passed,
+slack at every corner and mode, clocks, DRC, LVS and routing among them;
+only `ir` was open, on the locked memory power, which misstates the
+specification. Flat timing across both levels passed, and of the
+project's own checks the port budgets failed on the write inputs alone.
+
+The RTL was frozen at commit 678b9b1. Two changes followed, each with its
 reason from a report: the slices' reset through its own OR cell (commit
-cfd58cd; the port budgets of top run 23, `runs/top-route.rst`, run 24).
-A later RTL change needs a reason from a report, a review or a failing
-test, recorded in `runs/`.
+cfd58cd; the port budgets of top run 23), and the register crossing and
+PLL control mends (commit abfdd14; `runs/top-route.rst`, run 25). A later
+RTL change needs a reason from a report, a review or a failing test,
+recorded in `runs/`.
 
-The figures come from the RTL of commit cfd58cd, the bench of commit
-556065e, and the runs that each row names (`runs/runs.rst`). Slice rows
-come from slice run P (flow of commit a6f6fa9 with its two repair passes).
+Slice rows come from slice run Q (flow of commit 5509673 with its two
+repair passes), the RTL of commit abfdd14 and the bench of commit a6d9ed2.
 Top, flat and cross-level rows come from top run 24 on slice run P's views
-(flow of commit 3596650, swaps after the route), judged by the sign-off
-configuration and checks of this file's commit. Rows that name older runs
-have not been measured again.
+(flow of commit 3596650, swaps after the route) and the RTL of commit
+cfd58cd, unless they name another run. The IR split rows name the tree
+database of top run 25, an estimate before routing. Rows that name older
+runs have not been measured again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.632 | `make bench` |
+| Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.682 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
 | Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL |
 | Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 24 with its swaps |
-| Mutants | 85% of all, 70% in control | top draw 100% (30 of 30), 100% (20 of 20); slice draw 100% (30 of 30), 100% (20 of 20) | `make mutants` and the slice's sign-off, `runs/mutants.rst` |
+| Mutants | 85% of all, 70% in control | top draw 100% (30 of 30), 100% (20 of 20); slice draw 100% (30 of 30), 100% (20 of 20) | `make mutants` on the RTL of commit abfdd14 and the slice's sign-off (slice run Q), `runs/mutants.rst` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
 | Top balanced to the slices | gap as small as buffers allow | 11 trunk delay buffers | top run 24, `runs/top-route.rst` |
 | Clock skew across both levels | boundary registers within 46.9 ps of their mean | 30.7 ps at SS, 28.3 ps at FF | `scripts/clock_skew.tcl`, slice run P with its repair passes, top run 24 with its swaps |
 | SLVT share | at most 35% of cells | 13.97% slice, 13.83% top, 13.91% design | `scripts/slvt_share.tcl`, same |
-| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.81% slice, 1.40% top, 2.21% in all (sign-off's own analysis of the top, with the memories' power counted twice: 2.23%, VSS 3.00%) | `scripts/ir_split.sh`, same |
-| Static IR drop, VDDPLL | 2% | 0.93% | same |
+| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.79% slice, 1.40% top, 2.19% in all | `scripts/ir_split.sh`, slice run Q before its repair passes and top run 25's tree database (estimate) |
+| Static IR drop, VSS | 1% slice, 2% top, 3% in all | 0.80% slice, 1.73% top, 2.53% in all | same |
+| Static IR drop, VDDPLL | 2% | 0.93%; across the PLL's supply pins (VDDPLL down, VSS up) 2.32%, reported | same |
 | Slice port budgets against the routed top | the slice is built for what the top takes | 11 of 12 groups; the write inputs take 57% against the slice's 50% (reset 49% against 60%) | `scripts/port_budgets.sh`, same |
 | Flat timing, both routed levels with SPEF | WNS at least 0 | setup +15.2 ps at SS func, +139.2 at TT, +201.3 at FF, shift at least +850.1; hold at least +3.1 ps (FF, both modes) | `scripts/flat_timing.sh`, same |
-| Slice global route | no overflow | 0 (368,576 um) | slice run P |
-| Slice detailed route | no violation | 0 after 8 iterations; 0 after each repair pass's route from the kept guides (325,821 um) | slice run P, `runs/slice-route.rst` |
+| Slice global route | no overflow | 0 (368,786 um) | slice run Q |
+| Slice detailed route | no violation | 0 after 7 iterations (326,346 um); 0 after each repair pass's route from the kept guides | slice run Q, `runs/slice-route.rst` |
 | Top global route | no overflow | 0 (990,937 um); the repair's incremental routes left 0 congested cells | top run 24 |
 | Top detailed route | no violation | 0 after 7 iterations (870,629 um); the swaps change no wire | top run 24, `runs/top-route.rst` |
 | Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run P with its repair passes, top run 24 with its swaps |
-| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice run P with its two repair passes on the routed database, `signoff run signoff/agu_slice.toml`, with the bench of commit 556065e |
-| Slice setup, worst of SS, TT, FF | WNS at least 0 | +15.8 ps at SS (`rst_n`, against the reset budget of 60%); TT +129.2, FF +178.8; shift at least +3.05 ns | same, against the budgets of top runs 23 and 24 |
-| Slice hold, worst corner | at least 0 | +13.7 ps at FF in both modes; SS +27.6, TT +22.5 | same |
+| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice run Q with its two repair passes on the routed database, `signoff run signoff/agu_slice.toml`, with the bench of commit a6d9ed2 |
+| Slice setup, worst of SS, TT, FF | WNS at least 0 | +23.6 ps at SS (`wr_data[239]`, against the write budget of 50%); TT +132.8, FF +178.6; shift at least +3.05 ns | same, against the budgets of top runs 23 and 24 |
+| Slice hold, worst corner | at least 0 | +14.4 ps at FF in both modes; SS +28.8, TT +22.4 | same |
 | Slice slew | at most 0.32 ns | passes at every corner; every port meets a buffer | same |
-| Slice clock skew, port skew | port registers within 46.9 ps; clock slew at most 60 ps | skew 29.7 ps, port skew 14.7 ps; clock slew 28.0 ps | same |
-| Slice static IR drop | 1% | 0.83% (VSS, 5.8 mV, at a memory clock buffer); VDD 0.54% | same |
+| Slice port skew, clock slew | port registers within 46.9 ps; clock slew at most 60 ps | port skew 16.5 ps at FF; clock slew 29.8 ps at TT | same |
+| Slice static IR drop | 1% | 0.84% (VSS, 5.9 mV, at a memory clock buffer); VDD 0.54% | same |
 | Slice DRC, LVS | no violation | DRC and LVS pass | same |
 | Slice utilization | 53% +- 3 | 52.8% routed (3,925 of 7,428 um2); 43.3% placed, projected to 52.8% | `scripts/check_floorplan_slice.tcl`, slice run P with its repair passes |
 | Slice pin channels | at most 10 um | 7.49 um | same |
@@ -96,32 +103,32 @@ have not been measured again.
 
 The full list, with figures, is `signoff/pending`.
 
-- Top IR: sign-off's analysis gives VDD 2.23% (at `u_slice2`) and VSS
-  3.00% (at the PLL) against 2% (top run 24). Sign-off adds the limits'
-  memory power (`power.macro_mw`, 4.0 mW for each `fakeram_256x128` and
-  1.5 mW for each `fakeram7_256x32`) to the memory models' own Liberty
-  power, about 3.0 mW each, so it loads a slice with 84.4 mW where the
-  specification's figures give about 48 mW, and the design with 374.6 mW
-  where they give about 223 mW. The locked figures therefore misstate the
-  specification's memory power for this check. `scripts/ir_split.sh`,
-  which replaces each macro's Liberty power with the specification's
-  figure, gives 1.40% for the top grid, 2.21% in all and 0.93% on VDDPLL,
-  within their limits.
-- Port budgets (top run 24 on slice run P): the write inputs take 57% of
-  the period against the 50% that the slice is built for. 67 ports of the
-  two upper slices take over 50%, the worst `wr_data[103]` of `u_slice3`
-  56.8%, through chains of BUFx2 that the top's repair leaves alone, since
-  it times them against the slice's view with +137 ps to spare. Slice run
-  P misses setup by 47.9 ps against 57%. The top must be built to the
-  budget, or the slice for 57%. A probe that swapped the cells of the 25
-  worst paths to SLVT, which needs no new routing, took them 71 to 81 ps
-  earlier (the worst port to about 48%); the hold side is not yet judged.
+- Top sign-off on the mended RTL: top run 25 is routing; its sign-off,
+  flat timing, port budgets and the other checks across both levels are
+  still to run.
+- Top IR, sign-off's `ir` check (a limit of the command): on top run 24 it
+  gave VDD 2.23% (at `u_slice2`) and VSS 3.00% (at the PLL) against 2%.
+  The command adds the locked memory power (`power.macro_mw`, 4.0 mW for
+  each `fakeram_256x128` and 1.5 mW for each `fakeram7_256x32`) to each
+  memory model's own Liberty power (the `fakeram_256x128` view carries
+  1.345 pJ an edge, about 2.9 mW at 1.0667 GHz) and cannot be told to
+  replace it, so it loads the design with about 375 mW where the
+  specification's figures give far less. `scripts/ir_split.sh`, which
+  replaces each macro's Liberty power with the specification's figure,
+  stands in and judges VDD and VSS alike: on top run 25's tree database it
+  reads VDD 1.40% and VSS 1.73% in the top grid, 2.19% and 2.53% in all,
+  and VDDPLL 0.93%, within their limits.
+- Port budgets: top run 24 took 57% of the period at the write inputs
+  against the 50% that the slice is built for (67 ports of the two upper
+  slices over 50%, the worst `wr_data[103]` of `u_slice3` at 56.8%), since
+  the top's repair timed those paths against the slice's view with +137 ps
+  to spare. Top run 25 is built against budget views, which hold every
+  functional input to its group's budget; its figures are still to come.
 - Top repair pass: on top run 24's routed database it stopped in its
-  route with `DRT-1231` (a register's D pin with no access point, although
-  the pin has one in the routed database), with and without a free site
-  beside each new cell; the cause is not found. The pass is left out when
-  the routed database has no miss (`ECO_SKIP_CLEAN`), as run 24's had
-  none, so a routed top with a miss would meet the same stop.
+  route with `DRT-1231` (a register's D pin with no access point) with
+  and without a free site beside each new cell. A pass that stops so now
+  routes every signal wire again from the kept guides; that path has not
+  yet run on the top.
 - The top holds about 10,900 flops, so its four scan chains carry 2,750
   flops each against the target of about 1,500; sixteen chains of about
   1,500 cannot hold the design's 28,800 flops.
@@ -136,7 +143,13 @@ The full list, with figures, is `signoff/pending`.
   registers with no buffer (`flow/bootes_agu/gate_clone.tcl`; top run 24:
   72 gates copied 160 times, at most 12 registers a gate).
 - The slice's static drop peaks at a memory clock buffer at the logic
-  band's lower edge (0.83% against 1%).
+  band's lower edge (0.84% against 1%, slice run Q).
+- The register crossing's open flag has an asynchronous clear, so it is
+  not a scan flop.
+- The bench may not reach inside the design, so it judges the PLL's
+  divider and `LOCK` at `core_clk_out`: an `FB_DIV` change shows only
+  once the clock runs on it, and a change to a divider that more than
+  doubles the period would look like a restart.
 - Weight bus station 2 sits at 0.29 of the die height, below the plan's
   centre (the latency check passes).
 - The Murphi models run at reduced sizes, listed in `doc/plan.rst`,
@@ -146,8 +159,20 @@ The full list, with figures, is `signoff/pending`.
 
 - Specification, interface and review table (DR-1 to DR-13, R2-1 to R2-6).
 - Python reference model, cycle model and Murphi models (`make model`).
-- Full RTL of both levels, frozen at commit 678b9b1, with one change from
-  a report since (commit cfd58cd, the slices' reset); the nine testbench
+- Register crossing and PLL control (commit abfdd14): a core register
+  request raised before a core reset ends is never performed after it,
+  for a reset pulse of any length, and the PLL's `FB_DIV` pin changes only
+  while `RESET` is high, from power-up on. The bench runs `reg_abort` (80
+  CONFIG writes cut by reset pulses of 0.3 to 12.5 ns, INJECT and
+  ERR_COUNT) and `pll_restart` (resets of both domains after `FB_DIV` 12)
+  fail on the previous RTL and pass.
+- Budget views for the top flow (`flow/bootes_agu/budget_view.py`,
+  `doc/budgets.rst`).
+- The IR split judges VSS as it judges VDD, and fails on
+  `tests/cases/ir_vss_few_vias.tcl` (slice VSS 19.43%).
+- Full RTL of both levels, frozen at commit 678b9b1, with two changes from
+  reports since (commit cfd58cd, the slices' reset; commit abfdd14, the
+  register crossing and PLL control); the eleven testbench
   runs pass at both levels, with 100% line and branch coverage.
 - Top clock slew: the gate copies hold at most 12 registers each, and top
   run 24 gives 51.0 ps at TT at the worst clock pin, none over 60 (top run
