@@ -33,8 +33,11 @@ flow now times the slices against budget views, so that the top takes
 no more of the period at a slice pin than the slice is built for
 (`doc/budgets.rst`); top run 24, timed against the slices' own views, took
 57% of the period at the write inputs against the slice's 50%. Top run 25
-is placed and globally routed with no overflow and is in detailed
-routing; its sign-off and the checks across both levels have not yet run.
+is routed with no violation after 8 iterations; in the flow's own
+extraction against the budget views it misses setup at SS by 12.4 ps (a
+write path into `u_slice3`) and hold at FF by 0.3 ps, with no slew miss.
+Its repair pass on the routed database, the threshold swaps, its
+sign-off and most checks across both levels have not yet run.
 The top rows of the table below still come from top run 24 on the RTL of
 commit cfd58cd, which lacks the two mends.
 
@@ -55,9 +58,9 @@ Slice rows come from slice run Q (flow of commit 5509673 with its two
 repair passes), the RTL of commit abfdd14 and the bench of commit a6d9ed2.
 Top, flat and cross-level rows come from top run 24 on slice run P's views
 (flow of commit 3596650, swaps after the route) and the RTL of commit
-cfd58cd, unless they name another run. The IR split rows name the tree
-database of top run 25, an estimate before routing. Rows that name older
-runs have not been measured again.
+cfd58cd, unless they name another run. The IR split rows come from slice
+run Q and top run 25 as routed, before its repair pass. Rows that name
+older runs have not been measured again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -71,9 +74,9 @@ runs have not been measured again.
 | Top balanced to the slices | gap as small as buffers allow | 11 trunk delay buffers | top run 24, `runs/top-route.rst` |
 | Clock skew across both levels | boundary registers within 46.9 ps of their mean | 30.7 ps at SS, 28.3 ps at FF | `scripts/clock_skew.tcl`, slice run P with its repair passes, top run 24 with its swaps |
 | SLVT share | at most 35% of cells | 13.97% slice, 13.83% top, 13.91% design | `scripts/slvt_share.tcl`, same |
-| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.79% slice, 1.40% top, 2.19% in all | `scripts/ir_split.sh`, slice run Q before its repair passes and top run 25's tree database (estimate) |
-| Static IR drop, VSS | 1% slice, 2% top, 3% in all | 0.80% slice, 1.73% top, 2.53% in all | same |
-| Static IR drop, VDDPLL | 2% | 0.93%; across the PLL's supply pins (VDDPLL down, VSS up) 2.32%, reported | same |
+| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.80% slice, 1.40% top, 2.20% in all | `scripts/ir_split.sh`, slice run Q with its repair passes and top run 25 as routed |
+| Static IR drop, VSS | 1% slice, 2% top, 3% in all | 0.81% slice, 1.73% top, 2.54% in all | same |
+| Static IR drop, VDDPLL | 2% | 0.93%; across the PLL's supply pins (VDDPLL down, VSS up) 2.33%, reported | same |
 | Slice port budgets against the routed top | the slice is built for what the top takes | 11 of 12 groups; the write inputs take 57% against the slice's 50% (reset 49% against 60%) | `scripts/port_budgets.sh`, same |
 | Flat timing, both routed levels with SPEF | WNS at least 0 | setup +15.2 ps at SS func, +139.2 at TT, +201.3 at FF, shift at least +850.1; hold at least +3.1 ps (FF, both modes) | `scripts/flat_timing.sh`, same |
 | Slice global route | no overflow | 0 (368,786 um) | slice run Q |
@@ -103,9 +106,11 @@ runs have not been measured again.
 
 The full list, with figures, is `signoff/pending`.
 
-- Top sign-off on the mended RTL: top run 25 is routing; its sign-off,
-  flat timing, port budgets and the other checks across both levels are
-  still to run.
+- Top sign-off on the mended RTL: top run 25 is routed (0 violations,
+  864,709 um) and misses setup at SS by 12.4 ps and hold at FF by 0.3 ps
+  in the flow's extraction against the budget views. Its repair pass and
+  threshold swaps (`make top-eco`), sign-off, flat timing and the other
+  checks across both levels are still to run.
 - Top IR, sign-off's `ir` check (a limit of the command): on top run 24 it
   gave VDD 2.23% (at `u_slice2`) and VSS 3.00% (at the PLL) against 2%.
   The command adds the locked memory power (`power.macro_mw`, 4.0 mW for
@@ -115,9 +120,10 @@ The full list, with figures, is `signoff/pending`.
   replace it, so it loads the design with about 375 mW where the
   specification's figures give far less. `scripts/ir_split.sh`, which
   replaces each macro's Liberty power with the specification's figure,
-  stands in and judges VDD and VSS alike: on top run 25's tree database it
-  reads VDD 1.40% and VSS 1.73% in the top grid, 2.19% and 2.53% in all,
-  and VDDPLL 0.93%, within their limits.
+  stands in and judges VDD and VSS alike: on slice run Q and top run 25
+  as routed it reads VDD 0.80% and VSS 0.81% in the slice, 1.40% and
+  1.73% in the top grid, 2.20% and 2.54% in all, and VDDPLL 0.93%, within
+  their limits.
 - Port budgets: top run 24 took 57% of the period at the write inputs
   against the 50% that the slice is built for (67 ports of the two upper
   slices over 50%, the worst `wr_data[103]` of `u_slice3` at 56.8%), since
@@ -308,7 +314,8 @@ Run everything from the repository root. Results go to `build/`.
 | `make ci` | the CI set below |
 
 The slice flow runs on 4 threads and the top flow on 12 (8 up to top run
-22), fixed, so that a run repeats exactly. Each stage group is redone when the content of its inputs
+22, and 11 for top run 25 beside the slice's repair passes), fixed, so
+that a run repeats exactly. Each stage group is redone when the content of its inputs
 changes (`flow/common/stamps.sh`).
 
 ## Hand-off
