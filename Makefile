@@ -125,8 +125,13 @@ top-final:
 # that it did with the free sites as well, so the pass is left out when the
 # routed database has no miss (ECO_SKIP_CLEAN, flow/run_bootes_agu.sh), as
 # top run 24's had none, and the swaps alone take setup towards the margin.
-# A pass that stops with DRT-1231 runs again with every signal wire taken off
-# and routed from the kept guides (flow/run_bootes_agu.sh).
+# A pass that stops with DRT-1231 runs again with the wires of that pin's net
+# taken off as well, up to four times, and then with every signal wire taken
+# off and routed from the kept guides (flow/run_bootes_agu.sh; top run 25:
+# one register's scan enable pin, whose net taken off as well routed to no
+# violation in 7 iterations).
+# ECO_PINS_FROM names a file of such pins from an earlier pass on the same
+# database, to begin with.
 TOP_ECO_EDITS ?=
 TOP_ECO_MARGIN ?= 20
 top-eco:

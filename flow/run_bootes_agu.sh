@@ -83,22 +83,50 @@ if [ "$target" = eco ]; then
     fi
   fi
   # The router can stop on a pin with no access point among the kept wires
-  # (DRT-1231; top run 24), so such a pass runs again with every signal wire
-  # taken off and routed from the kept guides
-  topflow run RUN_SCRIPT=flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_REPORT="$eco" ECO_REROUTE=changed "$@"
-  if ! grep -q '^eco: wrote' "$build/logs/5_5_eco.log"; then
-    if ! grep -q 'DRT-1231' "$build/logs/5_5_eco.log"; then
-      echo "bootes_agu: the repair pass wrote no database, see $build/logs/5_5_eco.log"
-      exit 1
-    fi
-    echo "bootes_agu: the repair pass stopped with DRT-1231, routed again from the kept guides"
-    mv "$build/logs/5_5_eco.log" "$build/logs/5_5_eco_changed.log"
-    topflow run RUN_SCRIPT=flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_REPORT="$eco" ECO_REROUTE=guides "$@"
-    if ! grep -q '^eco: wrote' "$build/logs/5_5_eco.log"; then
-      echo "bootes_agu: the repair pass wrote no database, see $build/logs/5_5_eco.log"
-      exit 1
-    fi
+  # (DRT-1231; top runs 24 and 25), on a net that the repair had not
+  # touched. The pass then runs again with that net's wires taken off as
+  # well, as 'signoff help closing' advises, up to ECO_PIN_TRIES times, and
+  # after that with every signal wire taken off and routed from the kept
+  # guides.
+  tries=${ECO_PIN_TRIES:-4}
+  log=$build/logs/5_5_eco.log
+  pins=$eco/no_access_pins.txt
+  mkdir -p "$eco"
+  # ECO_PINS_FROM: such pins met by an earlier pass on the same database
+  if [ -n "${ECO_PINS_FROM:-}" ]; then
+    cp "$ECO_PINS_FROM" "$pins.from"
+    mv "$pins.from" "$pins"
+  else
+    : > "$pins"
   fi
+  attempt=0
+  while :; do
+    rm -f "$log"
+    topflow run RUN_SCRIPT=flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_REPORT="$eco" \
+      ECO_REROUTE=changed ECO_REROUTE_PINS_FILE="$pins" "$@" || true
+    if grep -q '^eco: wrote' "$log"; then
+      break
+    fi
+    pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -n 1)
+    if [ -z "$pin" ]; then
+      echo "bootes_agu: the repair pass wrote no database, see $log"
+      exit 1
+    fi
+    attempt=$((attempt + 1))
+    mv "$log" "$build/logs/5_5_eco_changed_$attempt.log"
+    if [ "$attempt" -ge "$tries" ]; then
+      echo "bootes_agu: DRT-1231 after $attempt attempts, routed again from the kept guides"
+      rm -f "$log"
+      topflow run RUN_SCRIPT=flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_REPORT="$eco" ECO_REROUTE=guides "$@" || true
+      if ! grep -q '^eco: wrote' "$log"; then
+        echo "bootes_agu: the repair pass wrote no database, see $log"
+        exit 1
+      fi
+      break
+    fi
+    echo "bootes_agu: DRT-1231 at $pin, its net routed again as well (attempt $((attempt + 1)))"
+    printf '%s\n' "$pin" >> "$pins"
+  done
   topflow do-6_report do-gds "$@"
   topflow run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_after \
     ECO_INPUT=6_final.odb ECO_SPEF="$eco/output.spef" ECO_LABEL=after ECO_REPORT="$eco" "$@"

@@ -326,6 +326,35 @@ foreach net [$block getNets] {
   }
 }
 eco_say "$rerouted nets changed by the repair; routed again: $reroute"
+# Pins that stopped an earlier attempt with DRT-1231 (no access point) on a
+# net the repair had not touched: their nets' wires are taken off as well,
+# and the nets are routed again from their kept guides (ECO_REROUTE_PINS_FILE,
+# a line each, instance/pin as the router names them; flow/run_bootes_agu.sh).
+# A file, since the names hold characters that make would expand.
+set freed 0
+if { [info exists ::env(ECO_REROUTE_PINS_FILE)] && $::env(ECO_REROUTE_PINS_FILE) ne "" } {
+  set pins_file [open $::env(ECO_REROUTE_PINS_FILE)]
+  set pin_lines [split [string trim [read $pins_file]] "\n"]
+  close $pins_file
+  foreach pin $pin_lines {
+    set pin [string trim $pin]
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if { $cut < 1 || $inst eq "NULL" } {
+      error "eco: ECO_REROUTE_PINS_FILE names no instance in $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      error "eco: ECO_REROUTE_PINS_FILE names no connected pin in $pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr freed
+  }
+  eco_say "$freed nets of pins without access point routed again from their guides"
+}
 if { $reroute eq "all" } {
   source_step_tcl PRE GLOBAL_ROUTE
   global_route -congestion_report_file $report_dir/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
