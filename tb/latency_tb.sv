@@ -200,6 +200,29 @@ module latency_tb;
       @(negedge fab_clk);
     end
     $display("[%0.3f ns] AHB write 0x%03h = 0x%08h, hresp %b", $realtime, addr, data, ahb_hresp);
+    if (ahb_hresp !== 1'b0) begin
+      $display("LATENCY FAIL AHB write 0x%03h ended with ERROR", addr);
+      $finish;
+    end
+  endtask
+
+  // AHB-Lite single read
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    @(negedge fab_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = 1'b0;
+    while (ahb_hreadyout !== 1'b1) begin
+      @(negedge fab_clk);
+    end
+    @(negedge fab_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    for (int waits = 0; (ahb_hreadyout !== 1'b1) && (waits < 200); waits++) begin
+      @(negedge fab_clk);
+    end
+    data = ahb_hrdata;
   endtask
 
   // one NoC write, held until taken
@@ -253,11 +276,33 @@ module latency_tb;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     #40.0;
-    fab_rst_n = 1'b1;
+    // The core reset first and the fabric reset once the PLL runs, so that
+    // the core side's synchronizers are known when the fabric side leaves
+    // reset. In a four-state simulation, the register crossing's epoch
+    // loop otherwise stays unknown after a release of both resets
+    // together, and CORE_READY never rises (README, Open); the sign-off
+    // bench, two-state, brings the unit up that way.
     core_rst_n = 1'b1;
+    repeat (16) @(posedge core_clk_out);
+    fab_rst_n = 1'b1;
     wait (dut.core_rst_async_n === 1'b1);
     repeat (8) @(posedge core_clk_out);
     $display("[%0.3f ns] core domain out of reset", $realtime);
+    // software waits for PLL_STATUS.CORE_READY before a core register access
+    // (interface, Register map)
+    begin
+      logic [31:0] status;
+      int polls;
+      status = '0;
+      for (polls = 0; (status[1] !== 1'b1) && (polls < 64); polls++) begin
+        reg_read(12'h008, status);
+      end
+      if (status[1] !== 1'b1) begin
+        $display("LATENCY FAIL PLL_STATUS shows no CORE_READY after %0d reads", polls);
+        $finish;
+      end
+      $display("[%0.3f ns] PLL_STATUS 0x%08h after %0d reads", $realtime, status, polls);
+    end
 
     // eight blocks per token, one scale for every block
     reg_write(12'h100, 32'h0000_0E03);
