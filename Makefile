@@ -15,7 +15,7 @@ TOP_BUILD := build/bootes_agu
 
 .PHONY: help ci ci-function ci-layout bench mutants coverage model \
         slice-synth slice-gp slice-legal slice-place slice-views \
-        slice-final slice-eco slice-views-final top-synth top-place top-final top-eco top-eco2 handoff \
+        slice-final slice-eco slice-views-final top-synth top-place top-final top-eco top-abstract top-clock-slew top-eco2 handoff \
         signoff-slice signoff-top \
         early early-slice early-top \
         check-floorplan check-floorplan-placed \
@@ -138,6 +138,20 @@ top-eco:
 	$(ALONE) ECO_SKIP_CLEAN=1 flow/run_bootes_agu.sh eco ECO_EDIT_TCL="$(TOP_ECO_EDITS)" SETUP_SLACK_MARGIN=$(TOP_ECO_MARGIN) ECO_NEW_PADDING=1
 	$(ALONE) flow/run_bootes_agu.sh vt VT_SETUP_MARGIN=$(TOP_ECO_MARGIN)
 
+# The slices' final abstract into the top's routed database, where a repair
+# pass on the routed slice changed its obstructions and not its pins
+# (flow/bootes_agu/slice_abstract.tcl; top run 25 on slice run Q). With an
+# unchanged abstract it changes nothing.
+top-abstract:
+	$(ALONE) flow/run_bootes_agu.sh abstract
+
+# Clock slew at the typical corner, which the flow does not time: the
+# drivers of register clock pins over 57 ps take a faster flavour of their
+# footprint (flow/bootes_agu/eco_clock_slew.tcl; top run 25: one ICGx8DC
+# copy, 60.8 ps at TT against sign-off's 60).
+top-clock-slew:
+	$(ALONE) flow/run_bootes_agu.sh clock_slew
+
 top-eco2:
 	$(ALONE) flow/run_bootes_agu.sh eco ECO_INPUT=6_final.odb ECO_FRESH_GUIDES=1 SETUP_SLACK_MARGIN=$(TOP_ECO_MARGIN) ECO_NEW_PADDING=1
 	$(ALONE) flow/run_bootes_agu.sh vt VT_SETUP_MARGIN=$(TOP_ECO_MARGIN)
@@ -163,6 +177,8 @@ signoff:
 	$(MAKE) slice-views-final
 	$(MAKE) top-final
 	$(MAKE) top-eco
+	$(MAKE) top-abstract
+	$(MAKE) top-clock-slew
 	$(MAKE) handoff
 	$(MAKE) -k signoff-slice signoff-top checks
 

@@ -133,6 +133,45 @@ if [ "$target" = eco ]; then
   exit 0
 fi
 
+# the slices' final abstract into the top's routed database
+# (flow/bootes_agu/slice_abstract.tcl), then the final report and GDS again
+# from its result when it changed anything
+if [ "$target" = abstract ]; then
+  log=$build/logs/6_abstract.log
+  rm -f "$log"
+  topflow run RUN_SCRIPT=flow/bootes_agu/slice_abstract.tcl RUN_LOG_NAME_STEM=6_abstract \
+    ECO_INPUT=6_final.odb ECO_SLICE_LEF="${SLICE_FINAL_LEF:-build/agu_slice/views/agu_slice.lef}" "$@" || true
+  if grep -q '^slice_abstract: unchanged' "$log"; then
+    exit 0
+  fi
+  if ! grep -q '^slice_abstract: wrote' "$log"; then
+    echo "bootes_agu: the slices' abstract was not taken, see $log"
+    exit 1
+  fi
+  topflow do-6_report do-gds "$@"
+  exit 0
+fi
+
+# clock slew at the typical corner by threshold swaps of the clock pins'
+# drivers (flow/bootes_agu/eco_clock_slew.tcl), on the parasitics of the
+# swaps' final extraction, then the final report and GDS again
+if [ "$target" = clock_slew ]; then
+  log=$build/logs/6_clock_slew.log
+  rm -f "$log"
+  topflow run RUN_SCRIPT=flow/bootes_agu/eco_clock_slew.tcl RUN_LOG_NAME_STEM=6_clock_slew \
+    ECO_INPUT=6_final.odb ECO_SPEF_IN="$build/reports/eco_vt/output.spef" CORNERS=typical \
+    TYPICAL_LIB_FILES="\$(TC_NLDM_LIB_FILES) $slice_views/agu_slice_typical.lib views/core_pll/core_pll_tt.lib" "$@" || true
+  if grep -q '^clock_slew: unchanged' "$log"; then
+    exit 0
+  fi
+  if ! grep -q '^clock_slew: wrote' "$log"; then
+    echo "bootes_agu: the clock slew step wrote no database, see $log"
+    exit 1
+  fi
+  topflow do-6_report do-gds "$@"
+  exit 0
+fi
+
 # threshold-voltage swaps on the final database (flow/common/eco_vt.tcl),
 # which change no outline or pin, then the final report and GDS again
 if [ "$target" = vt ]; then
@@ -150,7 +189,10 @@ fi
 
 # date results forward where their inputs are unchanged
 source flow/common/stamps.sh
-synth_inputs=(rtl/*.sv flow/sdc/bootes_agu_*.sdc flow/bootes_agu/config.mk)
+# Synthesis reads the slice's abstract into its database, and the later
+# stages keep that copy (top run 25 kept one that synthesis had read from an
+# earlier view of the slice), so the abstract is an input of synthesis.
+synth_inputs=(rtl/*.sv flow/sdc/bootes_agu_*.sdc flow/bootes_agu/config.mk "$slice_views"/agu_slice.lef)
 place_inputs=(flow/bootes_agu/{geometry,macros,pdn,pins,supply,spine_thin,post_global_place}.tcl
               flow/common/{scan_swap,scan_stitch,scan_enable_repair,report_timing,report_paths,set_rc}.tcl
               views/core_pll/* "$slice_views"/agu_slice.lef "$slice_views"/agu_slice_*.lib

@@ -151,6 +151,25 @@ if make_case tests/cases/floorplan_slice_large_flops.tcl "$slice_placed_odb" "$w
   fi
 fi
 
+# The slices' final abstract with a pin moved: the top's routed database
+# must not take it (flow/bootes_agu/slice_abstract.tcl)
+echo "cases: slice_abstract_pin_moved"
+case_dir=$work/slice_abstract_pin_moved
+rm -rf "$case_dir"
+mkdir -p "$case_dir"
+log=$case_dir/slice_abstract.log
+if sed -f tests/cases/slice_abstract_pin_moved.sed "$slice_views/agu_slice.lef" > "$case_dir/agu_slice.lef" \
+    && ! cmp -s "$slice_views/agu_slice.lef" "$case_dir/agu_slice.lef"; then
+  ln -sf "$(realpath "$top_odb")" "$case_dir/top.odb"
+  SCRIPTS_DIR=$FLOW_HOME/scripts RESULTS_DIR=$case_dir ECO_INPUT=top.odb ECO_SLICE_LEF=$case_dir/agu_slice.lef \
+    openroad -no_init -no_splash -exit flow/bootes_agu/slice_abstract.tcl > "$log" 2>&1
+  expect_fail slice_abstract_pin_moved "$log" $? "slice_abstract: pin rst_n differs" \
+    "slice_abstract: 1 pins differ from the abstract that the top was routed with FAIL"
+else
+  echo "case slice_abstract_pin_moved: the sed script moved no pin in $slice_views/agu_slice.lef"
+  missed=$((missed + 1))
+fi
+
 if [ $missed -ne 0 ]; then
   echo "cases: $missed missed FAIL"
   exit 1
