@@ -101,38 +101,74 @@ dict for {name shapes} $old_pins {
 if { $moved } {
   abstract_fail "$moved pins differ from the abstract that the top was routed with"
 }
+# Sign-off and the GDS merge look a master up by its name, so the database
+# keeps one abstract of the slice: every other library that holds only an
+# unused agu_slice goes.
+proc drop_other_abstracts { block keep } {
+  set used {}
+  foreach inst [$block getInsts] {
+    dict set used [[$inst getMaster] getName],[[[$inst getMaster] getLib] getName] 1
+  }
+  set dropped 0
+  foreach lib [[ord::get_db] getLibs] {
+    if { $lib eq [$keep getLib] } {
+      continue
+    }
+    set masters [$lib getMasters]
+    if { [llength $masters] != 1 || [[lindex $masters 0] getName] ne "agu_slice" } {
+      continue
+    }
+    if { [dict exists $used agu_slice,[$lib getName]] } {
+      abstract_fail "the library [$lib getName] still holds a slice in use"
+    }
+    puts "slice_abstract: library [$lib getName] with an unused abstract removed"
+    odb::dbLib_destroy $lib
+    incr dropped
+  }
+  return $dropped
+}
+
 set old_obs [box_list [$old getObstructions]]
 set new_obs [box_list [$new getObstructions]]
 if { $old_obs eq $new_obs } {
-  puts "slice_abstract: the pins and obstructions are unchanged, database left as it is"
-  puts "slice_abstract: unchanged"
-  exit 0
-}
-foreach shape $old_obs {
-  if { $shape ni $new_obs } {
-    puts "slice_abstract: obstruction before: $shape"
+  # the abstract read here goes again; an earlier one left beside it too
+  odb::dbLib_destroy $lib
+  if { [drop_other_abstracts $block $old] == 0 } {
+    puts "slice_abstract: the pins and obstructions are unchanged, database left as it is"
+    puts "slice_abstract: unchanged"
+    exit 0
   }
-}
-foreach shape $new_obs {
-  if { $shape ni $old_obs } {
-    puts "slice_abstract: obstruction now: $shape"
+} else {
+  foreach shape $old_obs {
+    if { $shape ni $new_obs } {
+      puts "slice_abstract: obstruction before: $shape"
+    }
   }
-}
-# the flow marks the clock pin's use (CLOCK), which the abstract leaves
-# as SIGNAL
-foreach mterm [$old getMTerms] {
-  set twin [$new findMTerm [$mterm getName]]
-  if { [$twin getSigType] ne [$mterm getSigType] } {
-    puts "slice_abstract: pin [$mterm getName] takes the use [$mterm getSigType] for [$twin getSigType]"
-    $twin setSigType [$mterm getSigType]
+  foreach shape $new_obs {
+    if { $shape ni $old_obs } {
+      puts "slice_abstract: obstruction now: $shape"
+    }
   }
-}
-foreach inst $insts {
-  if { ![$inst swapMaster $new] } {
-    abstract_fail "[$inst getName] did not take the final abstract"
+  # the flow marks the clock pin's use (CLOCK), which the abstract leaves
+  # as SIGNAL
+  foreach mterm [$old getMTerms] {
+    set twin [$new findMTerm [$mterm getName]]
+    if { [$twin getSigType] ne [$mterm getSigType] } {
+      puts "slice_abstract: pin [$mterm getName] takes the use [$mterm getSigType] for [$twin getSigType]"
+      $twin setSigType [$mterm getSigType]
+    }
   }
+  foreach inst $insts {
+    if { ![$inst swapMaster $new] } {
+      abstract_fail "[$inst getName] did not take the final abstract"
+    }
+  }
+  puts "slice_abstract: [llength $insts] slice instances take the abstract of $lef"
+  drop_other_abstracts $block $new
 }
-puts "slice_abstract: [llength $insts] slice instances take the abstract of $lef"
+if { [[ord::get_db] findMaster agu_slice] ne [[lindex $insts 0] getMaster] } {
+  abstract_fail "the slice's name finds another abstract than the one the slices use"
+}
 source $::env(SCRIPTS_DIR)/util.tcl
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "slice_abstract: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
