@@ -323,6 +323,39 @@ slice run P misses setup by 47.9 ps at SS (``wr_data[246]``), so the
 budget can't be widened; the top must be built to the write budget, or
 the slice for 57%.
 
+Routed figures on slice run Q and top run 25
+--------------------------------------------
+
+Top run 25 times the slices against budget views (section Building the top
+to the budgets), so that its repair holds each slice input to its group's
+budget rather than to the slack of the slice's own view. The same
+derivation on slice run Q and top run 25 after its repair pass and swaps
+(``make check-port-budgets``):
+
+.. table:: Slice port budgets on the routed levels (slice run Q, top run 25)
+
+   =============  =========  =====  =====  ======  =======  ======  ========  ======  ====
+   Port group     Direction  Mode   Ports  Mean %  Worst %  Budget  Earliest  Slice   OK
+   =============  =========  =====  =====  ======  =======  ======  ========  ======  ====
+   reset          input      func       4    44.6     45.0      55        14  9, 60   PASS
+   write          input      func    1148    35.2     46.4      47         1  -1, 50  PASS
+   element read   input      func     144    23.3     36.7      37         0  -1, 45  PASS
+   scale read     input      func      76    22.4     29.5      33         1  -1, 34  PASS
+   scale return   output     func      52     6.7     13.9      17        -3  -6, 26  PASS
+   exponent       input      func      48    28.2     33.9      39         5  4, 40   PASS
+   drain          input      func      20    30.3     36.3      41         5  3, 48   PASS
+   drain          output     func    1032    33.1     51.0      51        -1  -2, 51  PASS
+   configuration  input      func      24    41.5     53.0      54         9  8, 57   PASS
+   status         output     func      24    21.1     28.4      32         0  -2, 36  PASS
+   scan           input      shift     12    52.2     52.3      63         0  0, 63   PASS
+   scan           output     shift     12    51.3     51.7      62         1  0, 62   PASS
+   =============  =========  =====  =====  ======  =======  ======  ========  ======  ====
+
+Every group passes. The write inputs take 46.4% at the worst port
+(``wr_data[71]`` of ``u_slice3``; run 24: 56.8%), within the 50% that the
+slice is built for. The drain outputs take 51.0% of their 51%, the
+tightest group. The slice's constraints are unchanged.
+
 The slice's constraints carry these budgets in both files that sign-off
 reads: ``flow/sdc/agu_slice_func.sdc`` and ``flow/sdc/agu_slice_shift.sdc``
 give each group its ``-min`` and ``-max``, and ``signoff/agu_slice.toml``

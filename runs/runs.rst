@@ -415,3 +415,12 @@ last column.
      - 0 after 7 iterations (326,346 um); 0 after each repair pass's route
      - 3,917.2 of cells
      - ``slice-route.rst``
+   * - top 25 (mended RTL of commit abfdd14, budget views, slice run Q), repair pass, swaps, the slices' final abstract, clock slew swaps
+     - final, whole sign-off run: SIGNOFF OPEN (ir)
+     - +22.6 (sign-off, SS func; -12.4 against the budget views before the repair pass)
+     - 0
+     - +7.9 (sign-off, FF func)
+     - 0 (986,317 um)
+     - 0 after 8 iterations (864,709 um); 0 after the repair pass's route (7 iterations); no marker in sign-off's DRC
+     - 9,421.6 of cells
+     - ``top-route.rst``

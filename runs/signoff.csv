@@ -14,19 +14,19 @@ agu_slice,setup_slack_ns,0.017716
 agu_slice,synth_cells,15834
 agu_slice,timed_endpoints,21044
 agu_slice,wire_length_um,325821
-bootes_agu,bench_cycles,5463
+bootes_agu,bench_cycles,5492
 bootes_agu,bench_peak_blocks_per_cycle,4
-bootes_agu,bench_sustained_blocks_per_cycle,3.632
-bootes_agu,cell_area_um2,9330.7
+bootes_agu,bench_sustained_blocks_per_cycle,3.682
+bootes_agu,cell_area_um2,9421.57
 bootes_agu,core_area_um2,135411
 bootes_agu,die_area_um2,136366
-bootes_agu,excepted_endpoints,5543
+bootes_agu,excepted_endpoints,5551
 bootes_agu,exceptions,31
-bootes_agu,hold_slack_ns,0.00314
+bootes_agu,hold_slack_ns,0.007947
 bootes_agu,max_delays_ns,12.1875
 bootes_agu,period_ns,7.5
-bootes_agu,power_mw,374.595
-bootes_agu,setup_slack_ns,0.016567
-bootes_agu,synth_cells,44435
-bootes_agu,timed_endpoints,50713
-bootes_agu,wire_length_um,870630
+bootes_agu,power_mw,373.651
+bootes_agu,setup_slack_ns,0.022605
+bootes_agu,synth_cells,45463
+bootes_agu,timed_endpoints,50720
+bootes_agu,wire_length_um,864855

@@ -11,7 +11,7 @@ holds the spine logic, the weight-bus stations and the PLL `core_pll`.
 
 ![Routed agu_slice, slice run Q](runs/pictures/agu_slice_route.png)
 
-![Routed bootes_agu, top run 24 with its swaps, slices as their abstracts](runs/pictures/bootes_agu_route.png)
+![Routed bootes_agu, top run 25 with its repair pass and swaps, slices as their abstracts](runs/pictures/bootes_agu_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -19,33 +19,25 @@ covering runs are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**: its partition is, its top level is not.
-`agu_slice` (slice run Q with its two repair passes on the routed
-database) gives **SIGNOFF PASS**, 28 checks passed and none pending,
-against the port budgets derived from the routed top.
+The design is **not signed off**: its partition is, its top level is
+open on one item that the sign-off command cannot judge as the
+specification states it. `agu_slice` (slice run Q with its two repair
+passes on the routed database) gives **SIGNOFF PASS**, 28 checks passed
+and none pending, against the port budgets derived from the routed top.
+`bootes_agu` (top run 25 on the mended RTL, with its repair pass, threshold
+swaps, the slices' final abstract and the clock slew swaps) gives
+**SIGNOFF OPEN**: every check passes but `ir`, which is pending with a
+reason that begins `tool:` (see Open). `scripts/ir_split.sh` stands in
+for it and passes on both rails.
 
 Two RTL faults were mended after the freeze (commit abfdd14): a core
 register write answered ERROR no longer takes effect after a short core
 reset, and the PLL's `FB_DIV` pin now changes only while its `RESET` pin
-is high, at power-up and at every reset of both domains. The top is
-therefore being built again (top run 25, on slice run Q's views). Its
-flow now times the slices against budget views, so that the top takes
-no more of the period at a slice pin than the slice is built for
-(`doc/budgets.rst`); top run 24, timed against the slices' own views, took
-57% of the period at the write inputs against the slice's 50%. Top run 25
-is routed with no violation after 8 iterations; in the flow's own
-extraction against the budget views it misses setup at SS by 12.4 ps (a
-write path into `u_slice3`) and hold at FF by 0.3 ps, with no slew miss.
-Its repair pass on the routed database, the threshold swaps, its
-sign-off and most checks across both levels have not yet run.
-The top rows of the table below still come from top run 24 on the RTL of
-commit cfd58cd, which lacks the two mends.
-
-Top run 24 on slice run P's views gave **SIGNOFF OPEN**: 28 checks passed,
-slack at every corner and mode, clocks, DRC, LVS and routing among them;
-only `ir` was open, on the locked memory power, which misstates the
-specification. Flat timing across both levels passed, and of the
-project's own checks the port budgets failed on the write inputs alone.
+is high, at power-up and at every reset of both domains. Top run 25 was
+built on them from synthesis. Its flow times the slices against budget
+views (`doc/budgets.rst`), and the port budgets now pass in every group:
+the write inputs take 46.4% of the period against the slice's 50% (top
+run 24: 56.8%).
 
 The RTL was frozen at commit 678b9b1. Two changes followed, each with its
 reason from a report: the slices' reset through its own OR cell (commit
@@ -56,34 +48,34 @@ recorded in `runs/`.
 
 Slice rows come from slice run Q (flow of commit 5509673 with its two
 repair passes), the RTL of commit abfdd14 and the bench of commit a6d9ed2.
-Top, flat and cross-level rows come from top run 24 on slice run P's views
-(flow of commit 3596650, swaps after the route) and the RTL of commit
-cfd58cd, unless they name another run. The IR split rows come from slice
-run Q and top run 25 as routed, before its repair pass. Rows that name
-older runs have not been measured again.
+Top, flat and cross-level rows come from top run 25 on slice run Q (flow
+of commit d7291c5: repair pass, swaps, the slices' final abstract and the
+clock slew swaps after the route) and the RTL of commit abfdd14, unless
+they name another run. Rows that name older runs have not been measured
+again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.682 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
-| Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL |
-| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl`, top run 24 with its swaps |
+| Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL, with the bench of commit afdd793 |
+| Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl` |
 | Mutants | 85% of all, 70% in control | top draw 100% (30 of 30), 100% (20 of 20); slice draw 100% (30 of 30), 100% (20 of 20) | `make mutants` on the RTL of commit abfdd14 and the slice's sign-off (slice run Q), `runs/mutants.rst` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
 | Top balanced to the slices | gap as small as buffers allow | 11 trunk delay buffers | top run 24, `runs/top-route.rst` |
-| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 30.7 ps at SS, 28.3 ps at FF | `scripts/clock_skew.tcl`, slice run P with its repair passes, top run 24 with its swaps |
-| SLVT share | at most 35% of cells | 13.97% slice, 13.83% top, 13.91% design | `scripts/slvt_share.tcl`, same |
-| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.80% slice, 1.40% top, 2.20% in all | `scripts/ir_split.sh`, slice run Q with its repair passes and top run 25 as routed |
+| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 33.9 ps at SS, 22.6 ps at FF | `scripts/clock_skew.tcl` |
+| SLVT share | at most 35% of cells | 13.83% slice, 13.84% top, 13.84% design | `scripts/slvt_share.tcl` |
+| Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.80% slice, 1.40% top, 2.20% in all | `scripts/ir_split.sh` |
 | Static IR drop, VSS | 1% slice, 2% top, 3% in all | 0.81% slice, 1.73% top, 2.54% in all | same |
 | Static IR drop, VDDPLL | 2% | 0.93%; across the PLL's supply pins (VDDPLL down, VSS up) 2.33%, reported | same |
-| Slice port budgets against the routed top | the slice is built for what the top takes | 11 of 12 groups; the write inputs take 57% against the slice's 50% (reset 49% against 60%) | `scripts/port_budgets.sh`, same |
-| Flat timing, both routed levels with SPEF | WNS at least 0 | setup +15.2 ps at SS func, +139.2 at TT, +201.3 at FF, shift at least +850.1; hold at least +3.1 ps (FF, both modes) | `scripts/flat_timing.sh`, same |
+| Slice port budgets against the routed top | the slice is built for what the top takes | 12 of 12 groups; the write inputs take 46.4% against the slice's 50%, the drain outputs 51.0% against 51% | `scripts/port_budgets.sh` |
+| Flat timing, both routed levels with SPEF | WNS at least 0 | setup +15.9 ps at SS func, +142.0 at TT, +196.1 at FF, shift at least +867.6; hold at least +9.8 ps (FF, both modes) | `scripts/flat_timing.sh` |
 | Slice global route | no overflow | 0 (368,786 um) | slice run Q |
 | Slice detailed route | no violation | 0 after 7 iterations (326,346 um); 0 after each repair pass's route from the kept guides | slice run Q, `runs/slice-route.rst` |
-| Top global route | no overflow | 0 (990,937 um); the repair's incremental routes left 0 congested cells | top run 24 |
-| Top detailed route | no violation | 0 after 7 iterations (870,629 um); the swaps change no wire | top run 24, `runs/top-route.rst` |
-| Scan chains | 16, each under about 1,500 flops | 16 shift through on the routed netlists; slice chains up to 1,492 flops, top chains 2,750 | `scripts/scan_shift_sim.sh`, slice run P with its repair passes, top run 24 with its swaps |
+| Top global route | no overflow | 0 (986,317 um) | top run 25 |
+| Top detailed route | no violation | 0 after 8 iterations (864,709 um); 0 after the repair pass's route of 394 changed nets (7 iterations); the swaps and the abstract change no wire | top run 25, `runs/top-route.rst` |
+| Scan chains | 16, each under about 1,500 flops, every flop on a chain but reset synchronizers | **fails**: 16 shift through on the routed netlists, slice chains up to 1,492 flops, top chains 2,751; `u_reg_crossing.ready_q` is on no chain | `scripts/scan_shift_sim.sh` |
 | Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice run Q with its two repair passes on the routed database, `signoff run signoff/agu_slice.toml`, with the bench of commit a6d9ed2 |
 | Slice setup, worst of SS, TT, FF | WNS at least 0 | +23.6 ps at SS (`wr_data[239]`, against the write budget of 50%); TT +132.8, FF +178.6; shift at least +3.05 ns | same, against the budgets of top runs 23 and 24 |
 | Slice hold, worst corner | at least 0 | +14.4 ps at FF in both modes; SS +28.8, TT +22.4 | same |
@@ -91,28 +83,24 @@ older runs have not been measured again.
 | Slice port skew, clock slew | port registers within 46.9 ps; clock slew at most 60 ps | port skew 16.5 ps at FF; clock slew 29.8 ps at TT | same |
 | Slice static IR drop | 1% | 0.84% (VSS, 5.9 mV, at a memory clock buffer); VDD 0.54% | same |
 | Slice DRC, LVS | no violation | DRC and LVS pass | same |
-| Slice utilization | 53% +- 3 | 52.8% routed (3,925 of 7,428 um2); 43.3% placed, projected to 52.8% | `scripts/check_floorplan_slice.tcl`, slice run P with its repair passes |
+| Slice utilization | 53% +- 3 | 53.1% routed (3,944 of 7,428 um2) | `scripts/check_floorplan_slice.tcl`, slice run Q with its repair passes |
 | Slice pin channels | at most 10 um | 7.49 um | same |
-| Top floorplan | outline about 1.3 wide to tall, slices mirrored at the die edges, PLL and keep-out at the spine's foot | 421.09 x 323.84 um, aspect 1.300 | `scripts/check_floorplan_top.tcl`, top run 24 with its swaps |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open ir | top run 24 with its swaps, `signoff run signoff/bootes_agu.toml --record` |
-| Top DRC, LVS | no violation | DRC and LVS pass (no marker in the deck's 284 of 1,419 windows); routing, structure, equivalence and RTL checks pass | same |
-| Top setup, worst corner | WNS at least 0 | +16.6 ps at SS func (registers; outputs +28.2); TT +139.9 (outputs), FF +195.5 (outputs); shift at least +0.85 ns | same |
-| Top hold, worst corner | at least 0 | +3.1 ps at FF in both modes; TT +8.6, SS +9.7 | same |
-| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 32.0 ps at FF, 24.4 at SS; clock slew 51.0 ps at TT, no pin over | same |
+| Top floorplan | outline about 1.3 wide to tall, slices mirrored at the die edges, PLL and keep-out at the spine's foot | 421.09 x 323.84 um, aspect 1.300 | `scripts/check_floorplan_top.tcl` |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open ir | top run 25, `signoff run signoff/bootes_agu.toml --record` |
+| Top DRC, LVS | no violation | DRC and LVS pass (no marker in the deck's 284 of 1,419 windows); routing (864,855 um, 0 router violations), macros, structure, equivalence and RTL checks pass | same |
+| Top setup, worst corner | WNS at least 0 | +22.6 ps at SS func (`noc_wr_data[146]` into `u_write_path`); TT +140.6, FF +191.2; shift at least +0.87 ns | same |
+| Top hold, worst corner | at least 0 | +7.9 ps at FF func (`wt_in[99]` into weight bus station 0), +9.8 at FF shift; TT +12.9, SS +10.5 | same |
+| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 36.8 ps; clock slew 56.9 ps at TT (60.8 before the clock slew swaps, `flow/bootes_agu/eco_clock_slew.tcl`) | same |
 | Top slew, capacitance | at most 0.32 ns, Liberty limits | passes at every corner and mode, with the constraints' 320 ps limit at every pin; capacitance passes | same |
-| Gate-level bench on the top's final netlist | every run passes | all pass | same |
+| Gate-level bench on the top's final netlist | every run passes | 22 of 22 | same |
 
 ### Open
 
 The full list, with figures, is `signoff/pending`.
 
-- Top sign-off on the mended RTL: top run 25 is routed (0 violations,
-  864,709 um) and misses setup at SS by 12.4 ps and hold at FF by 0.3 ps
-  in the flow's extraction against the budget views. Its repair pass and
-  threshold swaps (`make top-eco`), sign-off, flat timing and the other
-  checks across both levels are still to run.
-- Top IR, sign-off's `ir` check (a limit of the command): on top run 24 it
-  gave VDD 2.23% (at `u_slice2`) and VSS 3.00% (at the PLL) against 2%.
+- Top IR, sign-off's `ir` check (a limit of the command): on top run 25 it
+  gives VDD 2.22% (15.5 mV at `u_slice2`) and VSS 3.01% (21.1 mV at the
+  PLL) against 2%, as on top run 24; it was run again with signoff 1.6d.
   The command adds the locked memory power (`power.macro_mw`, 4.0 mW for
   each `fakeram_256x128` and 1.5 mW for each `fakeram7_256x32`) to each
   memory model's own Liberty power (the `fakeram_256x128` view carries
@@ -121,37 +109,46 @@ The full list, with figures, is `signoff/pending`.
   specification's figures give far less. `scripts/ir_split.sh`, which
   replaces each macro's Liberty power with the specification's figure,
   stands in and judges VDD and VSS alike: on slice run Q and top run 25
-  as routed it reads VDD 0.80% and VSS 0.81% in the slice, 1.40% and
-  1.73% in the top grid, 2.20% and 2.54% in all, and VDDPLL 0.93%, within
-  their limits.
-- Port budgets: top run 24 took 57% of the period at the write inputs
-  against the 50% that the slice is built for (67 ports of the two upper
-  slices over 50%, the worst `wr_data[103]` of `u_slice3` at 56.8%), since
-  the top's repair timed those paths against the slice's view with +137 ps
-  to spare. Top run 25 is built against budget views, which hold every
-  functional input to its group's budget; its figures are still to come.
-- Top repair pass: on top run 24's routed database it stopped in its
-  route with `DRT-1231` (a register's D pin with no access point) with
-  and without a free site beside each new cell. A pass that stops so now
-  routes every signal wire again from the kept guides; that path has not
-  yet run on the top.
+  it reads VDD 0.80% and VSS 0.81% in the slice, 1.40% and 1.73% in the
+  top grid, 2.20% and 2.54% in all, and VDDPLL 0.93%, within their limits.
+- Scan: the register crossing's open flag (`u_reg_crossing.ready_q`,
+  commit abfdd14) has an asynchronous clear, and ASAP7 has no scan flop
+  with an asynchronous reset, so it stays outside the chains.
+  `scripts/scan_shift_sim.sh` allows that only in reset synchronizers and
+  fails on it (top run 25); its 16 chains all shift through.
+- In a four-state simulation (Icarus), a release of `core_rst_n` and
+  `fab_rst_n` together leaves the register crossing's epoch unknown, so
+  PLL_STATUS never shows CORE_READY: the epoch and its acknowledge run in
+  a loop through synchronizers that have no reset while the core domain is
+  in reset, and an unknown never leaves it. Silicon takes either value,
+  and the sign-off bench, which is two-state, releases both together. The
+  gather latency bench releases `core_rst_n` first and `fab_rst_n` 16
+  core clock edges later. A gate-level simulation with unknowns is
+  expected to meet the same; none was run.
+- Top run 25's flow read the slice's abstract at synthesis from an earlier
+  view of the slice, whose obstructions end 108 nm lower, and routed
+  against it; the slices take the final abstract in the routed database
+  (`make top-abstract`), with the same pins. Sign-off's routing and DRC
+  checks pass on it. A clean build synthesizes with the final abstract.
+- The top's repair pass on the routed database stopped once in the router
+  with `DRT-1231` (a scan enable pin with no access point on a net that the
+  repair had not touched); it routed with that net's wires taken off as
+  well (`runs/top-route.rst`, run 25).
 - The top holds about 10,900 flops, so its four scan chains carry 2,750
   flops each against the target of about 1,500; sixteen chains of about
   1,500 cannot hold the design's 28,800 flops.
 - DRC is judged on the deck's sample of 284 of the die's 1,419 windows;
-  run 23 had one V1.S.2 marker there, run 24 none, and the other windows
-  have not been run.
+  run 23 had one V1.S.2 marker there, runs 24 and 25 none, and the other
+  windows have not been run.
 - The top's tree builder runs without its own latency balancing, which
   crashes on the mux-driven root; gate taps, leaf delays, the leaf split
   and the trunk balance the tree instead. Clock gates whose registers
   lie far apart, such as the entry queue's 64 row gates, are copied by
   location ahead of the tree, and each copy drives its part of the
-  registers with no buffer (`flow/bootes_agu/gate_clone.tcl`; top run 24:
-  72 gates copied 160 times, at most 12 registers a gate).
+  registers with no buffer (`flow/bootes_agu/gate_clone.tcl`; top run 25:
+  68 gates copied 145 times, at most 12 registers a gate).
 - The slice's static drop peaks at a memory clock buffer at the logic
   band's lower edge (0.84% against 1%, slice run Q).
-- The register crossing's open flag has an asynchronous clear, so it is
-  not a scan flop.
 - The bench may not reach inside the design, so it judges the PLL's
   divider and `LOCK` at `core_clk_out`: an `FB_DIV` change shows only
   once the clock runs on it, and a change to a divider that more than
@@ -171,9 +168,19 @@ The full list, with figures, is `signoff/pending`.
   while `RESET` is high, from power-up on. The bench runs `reg_abort` (80
   CONFIG writes cut by reset pulses of 0.3 to 12.5 ns, INJECT and
   ERR_COUNT) and `pll_restart` (resets of both domains after `FB_DIV` 12)
-  fail on the previous RTL and pass.
-- Budget views for the top flow (`flow/bootes_agu/budget_view.py`,
-  `doc/budgets.rst`).
+  fail on the previous RTL and pass. Top run 25 carries the mends from
+  synthesis and gives SIGNOFF OPEN with only the `tool:` row of `ir`.
+- Port budgets across both levels: top run 25, built against budget views
+  (`flow/bootes_agu/budget_view.py`, `doc/budgets.rst`), takes no more of
+  the period at any slice pin than the slice is built for, in all 12
+  groups (write inputs 46.4% against 50%; top run 24: 56.8%).
+- Top clock slew at the typical corner: the drivers of register clock pins
+  over 57 ps take a faster flavour (`make top-clock-slew`); top run 25's
+  ICGx8DC copy of an entry queue row went from 60.8 to 56.9 ps, and
+  sign-off's clocks check passes.
+- The top's repair pass routes again, with the net's wires taken off as
+  well, when the router stops on a pin with no access point (`DRT-1231`);
+  before, the failing stage ended the script ahead of its fallback.
 - The IR split judges VSS as it judges VDD, and fails on
   `tests/cases/ir_vss_few_vias.tcl` (slice VSS 19.43%).
 - Full RTL of both levels, frozen at commit 678b9b1, with two changes from
@@ -192,13 +199,14 @@ The full list, with figures, is `signoff/pending`.
   database the limit fails 358 pins at SS (the write broadcast into the
   upper slices, up to 0.636 ns); top run 24 passes it at every corner.
 - Flat timing across both routed levels passes at every corner and mode
-  (top run 24 on slice run P: setup +15.2 ps at SS func, hold +3.1 ps at
+  (top run 25 on slice run Q: setup +15.9 ps at SS func, hold +9.8 ps at
   FF).
-- Top DRC: run 24 has no marker in the deck's windows (run 23: one V1.S.2).
+- Top DRC: runs 24 and 25 have no marker in the deck's windows (run 23:
+  one V1.S.2).
 - Slice mutant survivor 18 (lane 28's normal flag with exponents 0 and 2
   swapped) is caught: the `errors` run gathers elements of exponent 0 to 3
   in every lane with `RESCALE_BIAS` at +7 (`runs/mutants.rst`).
-- `agu_slice` signs off: slice run P with its two repair passes on the
+- `agu_slice` signs off: slice run Q with its two repair passes on the
   routed database, SIGNOFF PASS with every check of the command
   (`runs/slice-route.rst`).
 - Slice utilization: the outline is 165.92 x 146.92 um, sized from the
@@ -223,7 +231,7 @@ The full list, with figures, is `signoff/pending`.
   a group to its own entry; before, it merged the catch-all entry's 65%
   into every group and passed groups that the top overran.
 - Hand-off views of both levels (`make handoff`, see Hand-off), written
-  from slice run P and top run 24 with its swaps (26 files).
+  from slice run Q and top run 25 (26 files).
 - Mutants: every mutant of the top's draw is caught. Survivor 27 (the fabric
   clock mux held in functional position) is caught by the `ahb` run's
   register reads on `scan_clk` in shift mode, with `fab_clk` running and
@@ -250,7 +258,7 @@ The full list, with figures, is `signoff/pending`.
   ps at a gate copy. The leaf split (`flow/bootes_agu/leaf_split.tcl`) cuts
   every register leaf over 40 um, dummy loads counted, into halves on
   sibling buffers; port skew 43.4 ps against 46.9.
-- Top levels: top run 24 is built on the views and GDS of slice run P,
+- Top levels: top run 25 is built on the views and GDS of slice run Q,
   and sign-off's levels check passes on it.
 - Repair after global routing at both levels
   (`flow/common/post_global_route.tcl`), with `scan_mode` freed for the
@@ -265,8 +273,8 @@ The full list, with figures, is `signoff/pending`.
   at every corner and mode of top run 23 (+5.6 ps at FF); top run 24 met
   hold without it (+3.1 ps at FF).
 - Clock skew across both levels: the slice-boundary registers of slice run
-  P and top run 24 with its swaps lie within 30.7 ps of their mean at SS
-  and 28.3 ps at FF (window 46.9). The check's earlier figures (73.4 and
+  Q and top run 25 lie within 33.9 ps of their mean at SS and 22.6 ps at
+  FF (window 46.9). The check's earlier figures (73.4 and
   59.6 ps) counted the slice constraints' port driving cell into every
   slice register, about 80 ps at SS, because `set_drive 0` leaves a
   driving cell in place; the slice is now timed with its constraints in
@@ -303,6 +311,7 @@ Run everything from the repository root. Results go to `build/`.
 | `make slice-views` | abstract LEF and timing views of the placed slice, one corner a session |
 | `make slice-final`, `make slice-eco`, `make slice-views-final` | `agu_slice` to GDS, the repair on its routed database, and its views from the result |
 | `make top-synth`, `make top-place`, `make top-final`, `make top-eco`, `make top-eco2` | `bootes_agu` synthesis, placement, the run to GDS, the repair pass on its routed database (left out when it has no miss) with the threshold swaps, and a second pass for a database with the design's edits |
+| `make top-abstract`, `make top-clock-slew` | the slices' final abstract into the top's routed database (nothing when it is unchanged), and threshold swaps of the drivers of register clock pins over 57 ps at TT |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (see Hand-off) |
 | `make signoff` | both levels to GDS from a clean checkout (both with their repair), the hand-off views, `signoff run` at both levels and `make checks` (about four hours, outside CI) |
 | `make checks` | the project's own checks on the routed databases, logged in `build/checks/` |
@@ -314,7 +323,7 @@ Run everything from the repository root. Results go to `build/`.
 | `make ci` | the CI set below |
 
 The slice flow runs on 4 threads and the top flow on 12 (8 up to top run
-22, and 11 for top run 25 beside the slice's repair passes), fixed, so
+22, and 11 for top run 25's route beside the slice's repair passes), fixed, so
 that a run repeats exactly. Each stage group is redone when the content of its inputs
 changes (`flow/common/stamps.sh`).
 
