@@ -115,7 +115,9 @@ The full list, with figures, is `signoff/pending`.
   commit abfdd14) has an asynchronous clear, and ASAP7 has no scan flop
   with an asynchronous reset, so it stays outside the chains.
   `scripts/scan_shift_sim.sh` allows that only in reset synchronizers and
-  fails on it (top run 25); its 16 chains all shift through.
+  fails on it (top run 25); its 16 chains all shift through. Closing it
+  needs a flag that scan can hold, or a scan-mode bypass of the clear
+  built by the scan insertion, and a new top layout run.
 - In a four-state simulation (Icarus), a release of `core_rst_n` and
   `fab_rst_n` together leaves the register crossing's epoch unknown, so
   PLL_STATUS never shows CORE_READY: the epoch and its acknowledge run in
