@@ -140,11 +140,12 @@ Reset and power-up
 ==================
 
 You power the unit up by holding ``core_rst_n`` and ``fab_rst_n`` low together
-for at least three ``fab_clk`` cycles with ``fab_clk`` running. From power-up
-on, while both are low, PLL_CTRL holds the PLL's ``RESET`` pin high, so
-``LOCK`` and the core clock, and with it ``core_clk_out``, stay low. At the
-first ``fab_clk`` edge after the release ``FB_DIV`` is set to 8, and at the
-next ``RESET`` falls. The core domain leaves reset after the PLL locks and
+for at least three ``fab_clk`` cycles with ``fab_clk`` running. From the
+first ``fab_clk`` edge at which both are low, PLL_CTRL holds the PLL's
+``RESET`` pin high, so ``LOCK`` and the core clock, and with it
+``core_clk_out``, stay low. At the third ``fab_clk`` edge after the first of
+the two is released, ``FB_DIV`` is set to 8, and at the fourth ``RESET``
+falls. The core domain leaves reset after the PLL locks and
 ``core_rst_n`` is high. A later reset of both domains does the same, and any
 overlap of the two resets counts as one. A core reset pulse of any length
 resets the core domain while the core clock runs. The effect of each reset on

@@ -652,11 +652,11 @@ enters and leaves reset one edge after the top.
        write takes effect, and its response is dropped.
    * - both
      - All of the above, and PLL_CTRL returns to its reset value. The PLL's
-       ``RESET`` pin is high while both resets are active, so ``LOCK`` and
-       the core clock, ``core_clk_out`` among its loads, stop low. At the
-       first ``fab_clk`` edge after either reset is released, ``FB_DIV``
-       returns to 8, and at the next edge ``RESET`` falls. The core domain
-       leaves reset after the PLL has locked with ``FB_DIV`` = 8.
+       ``RESET`` pin is raised while both resets are active, so ``LOCK`` and
+       the core clock, ``core_clk_out`` among its loads, stop low. After the
+       release, ``FB_DIV`` returns to 8 while ``RESET`` is still high, and
+       then ``RESET`` falls. The core domain leaves reset after the PLL has
+       locked with ``FB_DIV`` = 8.
 
 PLL_CTRL is reset only when the fabric reset and ``core_rst_n`` are both
 active. ``core_rst_n`` reaches the fabric domain through a reset synchronizer
