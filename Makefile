@@ -13,19 +13,27 @@ SIGNOFF := $(ALONE) signoff
 SLICE_BUILD := build/agu_slice
 TOP_BUILD := build/bootes_agu
 
+# The register crossing ECO (eco/): the patched copy of the sources, the
+# synthesis of its RTL, and the top's routed database with the change
+ECO_SRC := build/eco/src
+ECO_DESIGN := build/eco/bootes_agu.json
+ECO_SYNTH := build/bootes_agu_eco_synth
+ECO_BUILD := build/bootes_agu_eco
+ECO_PATCHES := eco/reg_crossing.patch
+
 .PHONY: help ci ci-function ci-layout bench mutants coverage model \
         slice-synth slice-gp slice-legal slice-place slice-views \
         slice-final slice-eco slice-views-final top-synth top-place top-final top-eco top-abstract top-clock-slew top-eco2 handoff \
-        signoff-slice signoff-top \
+        eco-src top-eco-synth top-eco-crossing signoff-slice signoff-top signoff-top-frozen \
         early early-slice early-top \
         check-floorplan check-floorplan-placed \
         check-placed-slice signoff clean
 
 help:
 	@echo "make ci             the CI set: bench, mutants, coverage, slice to global placement, early checks, floorplan check"
-	@echo "make bench          signoff --only lock,design,bench at both levels"
-	@echo "make mutants        signoff --only mutants at the top level"
-	@echo "make coverage       signoff --only coverage at the top level"
+	@echo "make bench          signoff --only lock,design,bench at both levels, the top before and after its ECO"
+	@echo "make mutants        signoff --only mutants at the top level, after its ECO"
+	@echo "make coverage       signoff --only coverage at the top level, after its ECO"
 	@echo "make model          Murphi models (outside CI)"
 	@echo "make slice-place    agu_slice through placement and repair"
 	@echo "make top-place      bootes_agu through placement and repair"
@@ -34,15 +42,18 @@ help:
 	@echo "make cases          each own check on its bad inputs, which it must fail"
 
 # function checks
-bench:
+# The top's mutants and coverage are those of the ECO's RTL, the design as
+# it stands; the frozen RTL keeps its bench run.
+bench: eco-src
+	$(SIGNOFF) run signoff/bootes_agu_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(OUT)/bootes_agu_eco.bench
 	$(SIGNOFF) run signoff/bootes_agu.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(OUT)/bootes_agu.bench
 	$(SIGNOFF) run signoff/agu_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(OUT)/agu_slice.bench
 
-mutants:
-	$(SIGNOFF) run signoff/bootes_agu.toml --only mutants -j $(SIGNOFF_JOBS) --out $(OUT)/bootes_agu.mutants
+mutants: eco-src
+	$(SIGNOFF) run signoff/bootes_agu_eco.toml --only mutants -j $(SIGNOFF_JOBS) --out $(OUT)/bootes_agu_eco.mutants
 
-coverage:
-	$(SIGNOFF) run signoff/bootes_agu.toml --only coverage -j $(SIGNOFF_JOBS) --out $(OUT)/bootes_agu.coverage
+coverage: eco-src
+	$(SIGNOFF) run signoff/bootes_agu_eco.toml --only coverage -j $(SIGNOFF_JOBS) --out $(OUT)/bootes_agu_eco.coverage
 
 model:
 	$(MAKE) -C model model
@@ -156,16 +167,54 @@ top-eco2:
 	$(ALONE) flow/run_bootes_agu.sh eco ECO_INPUT=6_final.odb ECO_FRESH_GUIDES=1 SETUP_SLACK_MARGIN=$(TOP_ECO_MARGIN) ECO_NEW_PADDING=1
 	$(ALONE) flow/run_bootes_agu.sh vt VT_SETUP_MARGIN=$(TOP_ECO_MARGIN)
 
+# The register crossing ECO. The frozen design's RTL and flow rebuild top
+# run 25's database; eco/reg_crossing.patch changes the RTL and the tests
+# in a copy of the sources (ECO_SRC), and the sign-off configuration
+# signoff/bootes_agu_eco.toml reads that copy through ECO_DESIGN.
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb designs scripts views doc $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco-src: applying $$patch"; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [sys.argv[2] + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[2] + f for f in d["bench"]["files"]]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	  $(ECO_SRC)/designs/bootes_agu.json $(ECO_SRC)/ $(ECO_DESIGN)
+
+# synthesis of the patched RTL, which the ECO's names and sign-off's
+# equivalence check read
+top-eco-synth: eco-src
+	files=$$(ls $(ECO_SRC)/rtl/*.sv | grep -v -e '/agu_slice\.sv$$' -e '/agu_sram_'); \
+	  $(ALONE) TOP_BUILD=$(ECO_SYNTH) TOP_CORES=4 flow/run_bootes_agu.sh synth TOP_VERILOG_FILES="$$files"
+
+# The gate-level change (flow/bootes_agu/eco_reg_crossing.tcl) in a copy of
+# the top's routed database, through the repair pass, which legalizes the
+# new cells and routes the changed nets again; the crossing's registers
+# then take the synthesized names (eco_reg_crossing_names.tcl).
+top-eco-crossing: top-eco-synth
+	rm -rf $(ECO_BUILD)
+	cp -a $(TOP_BUILD) $(ECO_BUILD)
+	$(ALONE) TOP_BUILD=$(ECO_BUILD) TOP_CORES=11 flow/run_bootes_agu.sh eco ECO_INPUT=6_final.odb \
+	  ECO_EDIT_TCL=flow/bootes_agu/eco_reg_crossing.tcl ECO_LAST_TCL=flow/bootes_agu/eco_reg_crossing_names.tcl \
+	  ECO_SYNTH_NETLIST=$(ECO_SYNTH)/results/1_2_yosys.v SETUP_SLACK_MARGIN=0 ECO_NEW_PADDING=1
+
 # GDS, abstracts, timing models, netlists, parasitics and constraints of both
-# levels, with the PLL views and the budgets, into build/handoff
+# levels, with the PLL views and the budgets, into build/handoff; the top
+# from the ECO's database
 handoff:
-	$(ALONE) flow/handoff.sh
+	$(ALONE) TOP_BUILD=$(ECO_BUILD) flow/handoff.sh
 
 # whole sign-off runs, the slice first, since the top's levels check reads it
 signoff-slice:
 	$(SIGNOFF) run signoff/agu_slice.toml -j $(SIGNOFF_JOBS) --out $(OUT)/agu_slice
 
-signoff-top:
+signoff-top: eco-src
+	$(SIGNOFF) run signoff/bootes_agu_eco.toml -j $(SIGNOFF_JOBS) --out $(OUT)/bootes_agu_eco
+
+# the frozen top, top run 25, before the ECO
+signoff-top-frozen:
 	$(SIGNOFF) run signoff/bootes_agu.toml -j $(SIGNOFF_JOBS) --out $(OUT)/bootes_agu
 
 # From a clean checkout: both levels to GDS, the hand-off views, the sign-off
@@ -179,6 +228,7 @@ signoff:
 	$(MAKE) top-eco
 	$(MAKE) top-abstract
 	$(MAKE) top-clock-slew
+	$(MAKE) top-eco-crossing
 	$(MAKE) handoff
 	$(MAKE) -k signoff-slice signoff-top checks
 
@@ -186,7 +236,8 @@ signoff:
 # verdict on the last line
 CHECK_OUT := build/checks
 SLICE_FINAL := $(SLICE_BUILD)/results/6_final
-TOP_FINAL := $(TOP_BUILD)/results/6_final
+TOP_FINAL := $(ECO_BUILD)/results/6_final
+TOP_SIGNOFF := $(OUT)/bootes_agu_eco
 CHECKS := scan-shift four-state gather-latency flat-timing port-budgets \
           slvt-share weight-bus ir-split clock-skew floorplan-slice floorplan-top
 RUN_CHECK = mkdir -p $(CHECK_OUT) && set -o pipefail &&
@@ -196,20 +247,25 @@ RUN_CHECK = mkdir -p $(CHECK_OUT) && set -o pipefail &&
 checks:
 	$(MAKE) -k $(addprefix check-,$(CHECKS))
 
-check-scan-shift:
-	$(RUN_CHECK) SIM_BUILD=$(CHECK_OUT) scripts/scan_shift_sim.sh --slice $(SLICE_FINAL).v --top $(TOP_FINAL).v 2>&1 | tee $(CHECK_OUT)/scan_shift.log
+# The simulations run in the ECO's patched copy of the sources (make eco-src).
+check-scan-shift: eco-src
+	$(RUN_CHECK) cd $(ECO_SRC) && SIM_BUILD=$(CURDIR)/$(CHECK_OUT) scripts/scan_shift_sim.sh \
+	  --slice $(CURDIR)/$(SLICE_FINAL).v --top $(CURDIR)/$(TOP_FINAL).v 2>&1 | tee $(CURDIR)/$(CHECK_OUT)/scan_shift.log
 
-check-four-state:
-	$(RUN_CHECK) SIM_BUILD=$(CHECK_OUT) scripts/four_state_sim.sh 2>&1 | tee $(CHECK_OUT)/four_state.log
+check-four-state: eco-src
+	$(RUN_CHECK) cd $(ECO_SRC) && SIM_BUILD=$(CURDIR)/$(CHECK_OUT) scripts/four_state_sim.sh 2>&1 | tee $(CURDIR)/$(CHECK_OUT)/four_state.log
 
-check-gather-latency:
-	$(RUN_CHECK) SIM_BUILD=$(CHECK_OUT) scripts/gather_latency.sh 2>&1 | tee $(CHECK_OUT)/gather_latency.log
+check-gather-latency: eco-src
+	$(RUN_CHECK) cd $(ECO_SRC) && SIM_BUILD=$(CURDIR)/$(CHECK_OUT) scripts/gather_latency.sh 2>&1 | tee $(CURDIR)/$(CHECK_OUT)/gather_latency.log
 
 check-flat-timing:
-	$(RUN_CHECK) FLAT_OUT=$(CHECK_OUT)/flat_timing scripts/flat_timing.sh signoff 2>&1 | tee $(CHECK_OUT)/flat_timing.log
+	$(RUN_CHECK) scripts/flat_timing.sh signoff --out $(CHECK_OUT)/flat_timing \
+	  --top-netlist $$(ls $(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.pg.v 2>/dev/null | head -n 1) \
+	  --top-spef $(TOP_SIGNOFF)/parasitics/CORNER.spef 2>&1 | tee $(CHECK_OUT)/flat_timing.log
 
 check-port-budgets:
-	$(RUN_CHECK) BUDGET_OUT=$(CHECK_OUT)/port_budgets scripts/port_budgets.sh 2>&1 | tee $(CHECK_OUT)/port_budgets.log
+	$(RUN_CHECK) scripts/port_budgets.sh --out $(CHECK_OUT)/port_budgets --odb $(TOP_FINAL).odb --spef $(TOP_FINAL).spef \
+	  2>&1 | tee $(CHECK_OUT)/port_budgets.log
 
 check-slvt-share:
 	$(RUN_CHECK) CHECK_ODB="$(SLICE_FINAL).odb $(TOP_FINAL).odb" openroad -no_init -no_splash -exit scripts/slvt_share.tcl 2>&1 | tee $(CHECK_OUT)/slvt_share.log
@@ -238,7 +294,7 @@ pictures:
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 
 # each check against its bad inputs, which it must fail
-cases:
+cases: eco-src
 	mkdir -p $(CHECK_OUT)/cases
 	CASE_DIR=$(CHECK_OUT)/cases CASE_SLICE_ODB=$(SLICE_FINAL).odb CASE_TOP_ODB=$(TOP_FINAL).odb \
 	  CASE_SLICE_VIEWS=$(SLICE_BUILD)/views tests/cases/run_cases.sh
@@ -246,8 +302,12 @@ cases:
 	  > $(CHECK_OUT)/cases/four_state.log 2>&1
 	! SIM_BUILD=$(CHECK_OUT)/cases scripts/gather_latency.sh --patch tests/cases/gather_latency_return_station.patch --limit 7 \
 	  > $(CHECK_OUT)/cases/gather_latency.log 2>&1
-	! SIM_BUILD=$(CHECK_OUT)/cases scripts/scan_shift_sim.sh --slice $(SLICE_FINAL).v --top $(TOP_FINAL).v \
-	  --cut tests/cases/scan_shift_cut_si.txt > $(CHECK_OUT)/cases/scan_shift.log 2>&1
+	! (cd $(ECO_SRC) && SIM_BUILD=$(CURDIR)/$(CHECK_OUT)/cases scripts/scan_shift_sim.sh \
+	  --slice $(CURDIR)/$(SLICE_FINAL).v --top $(CURDIR)/$(TOP_FINAL).v --cut $(CURDIR)/tests/cases/scan_shift_cut_si.txt) \
+	  > $(CHECK_OUT)/cases/scan_shift.log 2>&1
+	! (cd $(ECO_SRC) && SIM_BUILD=$(CURDIR)/$(CHECK_OUT)/cases/eco scripts/four_state_sim.sh \
+	  --patch $(CURDIR)/tests/cases/four_state_crossing_epoch.patch) > $(CHECK_OUT)/cases/four_state_epoch.log 2>&1
+	grep -q 'CORE_READY never rose' $(CHECK_OUT)/cases/four_state_epoch.log
 
 # constraints and taps before routing
 early: early-slice early-top

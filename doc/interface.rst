@@ -349,6 +349,11 @@ Requests that meet
    * - A fabric reset during a core register write
      - The register holds its old or its new value, never a cleared or mixed
        one. The gather keeps running, and the response is dropped.
+   * - A fabric reset and a core reset during one core register write, in
+       either order, apart or overlapping
+     - The response is dropped, and the register holds its reset value once
+       the core domain is out of reset. CORE_READY rises a few ``fab_clk``
+       cycles after the core domain leaves reset.
    * - A core reset while ``tile_valid`` is high
      - ``tile_valid`` falls at once and the beat is not sent.
    * - ``scan_mode`` high

@@ -538,14 +538,20 @@ and acknowledge handshake with two-flop synchronizers, with the address and
 data held stable meanwhile. While the core domain is in reset or the PLL is
 unlocked, a core register access ends with an ERROR response.
 
-A core reset closes the crossing at once, with an asynchronous clear of its
-open flag, which is therefore not a scan flop. The crossing opens again only
-after the fabric side has seen it closed, has withdrawn any request with an
-ERROR response, and has acknowledged the reset. The acknowledge toggles a
-reset epoch, so an acknowledge still on its way from an earlier reset cannot
-open it. A request raised before a core reset ends is therefore never
-performed after it, for a reset pulse of any length. PLL_STATUS.CORE_READY
-shows the open flag. The register map
+A core reset closes the crossing at once. The open flag is a scan flop that
+the reset clears at a core clock edge, and the fabric side and the core
+registers see it through a gate with the core reset synchronizer's output,
+which asserts without a clock edge, also while the PLL has stopped the core
+clock. While the crossing is closed, the fabric side withdraws every request,
+with an ERROR response where one is waiting, and a fabric reset cannot keep a
+request standing. After each core reset the core side asks to open once the
+grant of its previous request has fallen, and the fabric side grants the new
+request only while it sees the crossing closed and no request standing. A
+grant still on its way from before the reset therefore cannot open the
+crossing, and a request raised before a core reset ends is never performed
+after it, for a reset pulse of any length. Every register of this handshake
+is reset to a known value, and no order of fabric and core resets leaves the
+crossing closed. PLL_STATUS.CORE_READY shows the open flag. The register map
 and the timing of accesses are given in the Bootes-AGU interface document.
 
 Clocks, resets and modes
@@ -602,9 +608,9 @@ insertion delay is not taken from the budget.
    ==============================================  ========  ============================================
    ``core_rst_n`` and ``LOCK``                     core_clk  reset synchronizer (``agu_reset_sync``)
    ``fab_rst_n``                                   fab_clk   reset synchronizer
-   ``LOCK``, crossing open, reset epoch            fab_clk   two-flop synchronizers
+   ``LOCK``, crossing open, request to open        fab_clk   two-flop synchronizers
    ``core_rst_n``                                  fab_clk   reset synchronizer
-   epoch acknowledge                               core_clk  two-flop synchronizer
+   grant to open                                   core_clk  two-flop synchronizer
    register request                                core_clk  two-flop synchronizer, address and write data
                                                              held
    register acknowledge                            fab_clk   two-flop synchronizer, read data held
@@ -663,8 +669,9 @@ active. ``core_rst_n`` reaches the fabric domain through a reset synchronizer
 of its own, so PLL control is in reset from power-up on, before any clock
 edge, and any overlap of the two resets resets it. ``FB_DIV`` changes only at
 an edge at which ``RESET`` is already high and stays high. A fabric reset alone cannot stop the
-core clock. The fabric-side request, address and data flops of the register
-handshake are also reset only when the core reset is active. A fabric reset
+core clock. The fabric-side request of the register handshake is withdrawn
+while the crossing is closed and not by a fabric reset, and the address and
+data that it holds have no reset. A fabric reset
 during a core register write then leaves the register with its old or its new
 value and never a cleared or mixed one. After a fabric reset alone, a new core
 access waits until the previous handshake has returned to idle.

@@ -131,3 +131,22 @@ The slice's draw, in the whole sign-off run of slice run Q::
 
   all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
   control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Register crossing ECO
+=====================
+
+With the RTL and bench of ``eco/reg_crossing.patch`` (twelve runs,
+``reg_reset`` added), ``signoff run signoff/bootes_agu_eco.toml --only
+mutants,coverage -j 4`` (448 s for the mutants)::
+
+  all 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+  control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+  note: all: set aside by rule, without proof, and redrawn: 16. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+  lines 100 % (at least 90), 996 of 996 covered
+  branches 100 % (at least 90), 274 of 274 covered
+
+Five of the draw's mutants lie in the new crossing logic, all caught: the
+gated open flag ``ready`` stuck at 0 in the access strobe, the open grant's
+synchronizer output stuck at 1, the request's set value stuck at 0, the
+grant's clear on a fallen request inverted, and the open request's reset
+term inverted, the last by ``reg_reset`` alone.

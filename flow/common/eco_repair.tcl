@@ -387,6 +387,14 @@ foreach line $before {
 puts $summary "port buffers $port_buffers, nets routed again $rerouted, routing violations $violations"
 close $summary
 
+# Edits that change names alone (ECO_LAST_TCL, a list of scripts) come
+# last, since a renamed cell would send its nets to the router again.
+if { [info exists ::env(ECO_LAST_TCL)] } {
+  foreach script $::env(ECO_LAST_TCL) {
+    source $script
+  }
+}
+
 orfs_write_db $output
 eco_say "wrote $output"
 

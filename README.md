@@ -307,15 +307,17 @@ Run everything from the repository root. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make bench` | `signoff run --only lock,design,bench` at both levels |
-| `make mutants`, `make coverage` | `signoff run --only mutants` and `--only coverage` at the top level |
+| `make bench` | `signoff run --only lock,design,bench` at both levels, the top before and after its ECO |
+| `make mutants`, `make coverage` | `signoff run --only mutants` and `--only coverage` at the top level, on the ECO's RTL |
 | `make slice-gp`, `make slice-place` | `agu_slice` through global placement, and through placement and repair |
 | `make slice-views` | abstract LEF and timing views of the placed slice, one corner a session |
 | `make slice-final`, `make slice-eco`, `make slice-views-final` | `agu_slice` to GDS, the repair on its routed database, and its views from the result |
 | `make top-synth`, `make top-place`, `make top-final`, `make top-eco`, `make top-eco2` | `bootes_agu` synthesis, placement, the run to GDS, the repair pass on its routed database (left out when it has no miss) with the threshold swaps, and a second pass for a database with the design's edits |
 | `make top-abstract`, `make top-clock-slew` | the slices' final abstract into the top's routed database (nothing when it is unchanged), and threshold swaps of the drivers of register clock pins over 57 ps at TT |
-| `make handoff` | the hand-off views of both levels into `build/handoff/` (see Hand-off) |
-| `make signoff` | both levels to GDS from a clean checkout (both with their repair), the hand-off views, `signoff run` at both levels and `make checks` (about four hours, outside CI) |
+| `make eco-src`, `make top-eco-synth`, `make top-eco-crossing` | the register crossing ECO (see ECO): the patched copy of the sources, its synthesis, and the change on a copy of the top's routed database |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` (see Hand-off), the top from the ECO's database |
+| `make signoff` | both levels to GDS from a clean checkout (both with their repair), the top's ECO, the hand-off views, `signoff run` on the slice and on the top after its ECO, and `make checks` (about five hours, outside CI) |
+| `make signoff-top-frozen` | `signoff run` on the top before its ECO (top run 25) |
 | `make checks` | the project's own checks on the routed databases, logged in `build/checks/` |
 | `make cases` | each own check on its bad inputs in `tests/cases/`, which it must fail |
 | `make pictures` | pictures of the routed layouts into `runs/pictures/` |
@@ -328,6 +330,18 @@ The slice flow runs on 4 threads and the top flow on 12 (8 up to top run
 22, and 11 for top run 25's route beside the slice's repair passes), fixed, so
 that a run repeats exactly. Each stage group is redone when the content of its inputs
 changes (`flow/common/stamps.sh`).
+
+## ECO
+
+The RTL and the flow scripts that build top run 25 stay as they are, so
+that `make` rebuilds its database. The register crossing change after it is
+an ECO: `eco/reg_crossing.patch` holds the change to the RTL and the tests,
+which `make eco-src` applies to a copy of the sources in `build/eco/src/`,
+and `flow/bootes_agu/eco_reg_crossing.tcl` makes the same change in the
+gates of a copy of the routed top (`make top-eco-crossing`). The ECO has its
+own sign-off configuration, `signoff/bootes_agu_eco.toml`, with the top's
+limits, a `[frozen]` table against top run 25 and targets of its own, and
+the project's checks run on its result. `runs/top-eco.rst` records it.
 
 ## Hand-off
 
