@@ -186,19 +186,23 @@ eco-src:
 # synthesis of the patched RTL, which the ECO's names and sign-off's
 # equivalence check read
 top-eco-synth: eco-src
-	files=$$(ls $(ECO_SRC)/rtl/*.sv | grep -v -e '/agu_slice\.sv$$' -e '/agu_sram_'); \
+	files=$$(ls $(ECO_SRC)/rtl/*.sv | grep -v -e '/agu_slice\.sv$$' -e '/agu_sram_' | tr '\n' ' '); \
 	  $(ALONE) TOP_BUILD=$(ECO_SYNTH) TOP_CORES=4 flow/run_bootes_agu.sh synth TOP_VERILOG_FILES="$$files"
 
 # The gate-level change (flow/bootes_agu/eco_reg_crossing.tcl) in a copy of
 # the top's routed database, through the repair pass, which legalizes the
 # new cells and routes the changed nets again; the crossing's registers
-# then take the synthesized names (eco_reg_crossing_names.tcl).
+# then take the synthesized names (eco_reg_crossing_names.tcl). The pass
+# repairs only what falls under 0 ps of setup and 5 ps of hold, so that it
+# leaves the rest of the routed top alone: with the flow's 10 ps of hold it
+# added 5 buffers at endpoints of top run 25 between 9.0 and 10 ps, which
+# sign-off had passed.
 top-eco-crossing: top-eco-synth
 	rm -rf $(ECO_BUILD)
 	cp -a $(TOP_BUILD) $(ECO_BUILD)
 	$(ALONE) TOP_BUILD=$(ECO_BUILD) TOP_CORES=11 flow/run_bootes_agu.sh eco ECO_INPUT=6_final.odb \
 	  ECO_EDIT_TCL=flow/bootes_agu/eco_reg_crossing.tcl ECO_LAST_TCL=flow/bootes_agu/eco_reg_crossing_names.tcl \
-	  ECO_SYNTH_NETLIST=$(ECO_SYNTH)/results/1_2_yosys.v SETUP_SLACK_MARGIN=0 ECO_NEW_PADDING=1
+	  ECO_SYNTH_NETLIST=$(ECO_SYNTH)/results/1_2_yosys.v SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=5 ECO_NEW_PADDING=1
 
 # GDS, abstracts, timing models, netlists, parasitics and constraints of both
 # levels, with the PLL views and the budgets, into build/handoff; the top

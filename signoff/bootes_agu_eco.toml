@@ -15,7 +15,8 @@ gds = "build/bootes_agu_eco/results/6_final.gds"
 [frozen]
 start = "build/bootes_agu/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the register crossing ECO changes the crossing's next-state logic and its open flag, and nothing else of the routed top"
+except = ["u_reg_crossing.*", "_69673_", "_69674_", "_69681_", "_69682_", "_69683_", "_69684_", "_69685_"]
+reason = "the register crossing ECO changes the crossing's next-state logic and its open flag, and nothing else of the routed top: the open flag becomes a scan flop without its tie cell, the epoch registers and their synchronisers take the names of the request and grant to open, the request register its new type's name, and the seven gates of the old next-state logic are swept"
 
 # The ECO's own targets: a change of a few cells beside the crossing
 [[goal]]
@@ -111,6 +112,12 @@ scheme = "synchroniser"
 from = ["u_reg_crossing.ready_q"]
 gated_by = ["u_core_rst_sync.stage2"]
 reason = "the register crossing's open state (PLL_STATUS.CORE_READY) through a two-stage synchroniser, cleared at once by the core reset synchroniser's output, which asserts without a clock edge while the core clock is stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.stage2"]
+to = ["u_reg_crossing.u_ready_sync.meta"]
+reason = "the core reset synchronizer's output closes the register crossing's open flag at once, and reaches the fabric domain only through the open flag's two-stage synchroniser"
 
 [[crossing]]
 scheme = "reset"

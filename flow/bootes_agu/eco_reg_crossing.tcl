@@ -71,14 +71,16 @@ proc connect {inst pin net} {
   $iterm connect $net
 }
 
-# A new gate beside an anchor cell, placed for the legalizer
+# A new gate beside an anchor cell, placed for the legalizer. Its output
+# net must not bear the cell's name, since a SPEF reader takes the net's
+# nodes (name:number) for the cell's pins.
 proc gate {name master_name anchor pins} {
   set master [[ord::get_db] findMaster $master_name]
   if { $master eq "NULL" } {
     error "eco_reg_crossing: no cell $master_name"
   }
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  set output [odb::dbNet_create [ord::get_db_block] $name]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
   dict for {pin net} $pins {
     connect $inst $pin $net
   }
@@ -90,6 +92,44 @@ proc gate {name master_name anchor pins} {
   $inst setLocation {*}[$anchor getLocation]
   $inst setPlacementStatus PLACED
   return $output
+}
+
+# whether a net is scan_mode inverted: an inverter's output, through
+# buffers on both sides, from the port
+proc scan_mode_inverted {net} {
+  set driver [$net getFirstOutput]
+  while { $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set driver [[pin_net [$driver getInst] A] getFirstOutput]
+  }
+  if { $driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]] } {
+    return 0
+  }
+  set net [pin_net [$driver getInst] A]
+  while { [$net getBTerms] eq "" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq "scan_mode"}]
+}
+
+# the AND2 of a reset synchronizer's inverted output and inverted scan mode:
+# its domain's reset, asserted
+proc reset_asserted {stage2} {
+  set stage2_n [pin_net $stage2 QN]
+  foreach iterm [$stage2_n getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || ![string match AND2* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set other [expr {[pin_net $inst A] eq $stage2_n ? [pin_net $inst B] : [pin_net $inst A]}]
+    if { [scan_mode_inverted $other] } {
+      return [pin_net $inst Y]
+    }
+  }
+  error "eco_reg_crossing: no AND2 of [$stage2 getName] inverted and scan_mode inverted"
 }
 
 # Registers of the crossing
@@ -134,37 +174,13 @@ if { [$open_req getName] ne "u_reg_crossing.epoch_q" || [$ready_q getName] ne "u
   error "eco_reg_crossing: the registers' inverted outputs are not the nets that bear their names"
 }
 
-# The fabric side's reset, asserted: an AND2 of the reset synchronizer's
-# inverted output and inverted scan mode, which the old grant register's
-# next state reads
+# Each domain's reset, asserted, as the synchronizer's own gate gives it.
+# The fabric's feeds the grant; the core's gates the open flag, taken here
+# and not from the core reset tree, whose root lies 120 um away.
+set fab_in_reset [reset_asserted $fab_stage2]
+set core_in_reset [reset_asserted [crossing_inst "u_core_rst_sync.stage2\$*"]]
+crossing_say "fabric reset asserted: [$fab_in_reset getName], core reset asserted: [$core_in_reset getName]"
 set old_ack_next [pin_net $epoch_ack_q D]
-set old_ack_gate [[$old_ack_next getFirstOutput] getInst]
-set fab_in_reset [pin_net $old_ack_gate B]
-set fab_reset_gate [[$fab_in_reset getFirstOutput] getInst]
-if { ![string match AND2* [[$fab_reset_gate getMaster] getName]] ||
-     [lsearch -exact [list [pin_net $fab_reset_gate A] [pin_net $fab_reset_gate B]] [pin_net $fab_stage2 QN]] < 0 } {
-  error "eco_reg_crossing: [$fab_in_reset getName] is not the fabric reset, asserted"
-}
-set scan_mode_n [pin_net $fab_reset_gate A]
-if { $scan_mode_n eq [pin_net $fab_stage2 QN] } {
-  set scan_mode_n [pin_net $fab_reset_gate B]
-}
-set scan_mode_gate [[$scan_mode_n getFirstOutput] getInst]
-if { ![string match INV* [[$scan_mode_gate getMaster] getName]] } {
-  error "eco_reg_crossing: [$scan_mode_n getName] is not an inverter's output"
-}
-set net [pin_net $scan_mode_gate A]
-while { [$net getBTerms] eq "" } {
-  set driver [[$net getFirstOutput] getInst]
-  if { ![string match BUF* [[$driver getMaster] getName]] } {
-    error "eco_reg_crossing: [$scan_mode_n getName] is not scan_mode inverted"
-  }
-  set net [pin_net $driver A]
-}
-if { [[lindex [$net getBTerms] 0] getName] ne "scan_mode" } {
-  error "eco_reg_crossing: [$scan_mode_n getName] is not scan_mode inverted"
-}
-crossing_say "fabric reset asserted: [$fab_in_reset getName], from [[pin_net $fab_stage2 QN] getName] and [$scan_mode_n getName]"
 
 # Old next-state logic of the three registers whose function changes, swept
 # once their D pins have been moved
@@ -209,9 +225,8 @@ connect $ready_flop D $ready_next
 
 # ready: ready_q closed at once by the core reset, for the synchronizer, the
 # access strobe and the acknowledge
-set ready [gate eco_ready NAND2x1_ASAP7_75t_R $ready_flop [dict create A $ready_q B $core_rst_n]]
-set ready_n $ready
-set ready [gate eco_ready_out AND2x2_ASAP7_75t_R $ready_flop [dict create A $ready_q B $core_rst_n]]
+set ready_n [gate eco_ready OR2x2_ASAP7_75t_R $ready_flop [dict create A $ready_q_n B $core_in_reset]]
+set ready [gate eco_ready_out NOR2x1_ASAP7_75t_R $ready_flop [dict create A $ready_q_n B $core_in_reset]]
 # open request (the old epoch register): asked after a reset once the last
 # grant has fallen, dropped once open
 set open_req_next [gate eco_open_req_next OA211x2_ASAP7_75t_R $epoch_q \
@@ -278,7 +293,7 @@ while { [llength $pending] } {
 set moved 0
 foreach iterm [$ready_q getITerms] {
   set inst [$iterm getInst]
-  if { [$iterm isOutputSignal] || [$inst getName] in {eco_ready_next eco_ready eco_ready_out} } {
+  if { [$iterm isOutputSignal] || [string match eco_* [$inst getName]] } {
     continue
   }
   set pin [[$iterm getMTerm] getName]
@@ -291,7 +306,7 @@ foreach iterm [$ready_q_n getITerms] {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
   if { [$iterm isOutputSignal] || [string match HB* $master] || [string match INV* $master] ||
-       [$inst getName] in [list [$ack_q getName] eco_open_req_next] } {
+       [$inst getName] eq [$ack_q getName] || [string match eco_* [$inst getName]] } {
     continue
   }
   set pin [[$iterm getMTerm] getName]
