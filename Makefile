@@ -264,7 +264,7 @@ check-gather-latency: eco-src
 
 check-flat-timing:
 	$(RUN_CHECK) scripts/flat_timing.sh signoff --out $(CHECK_OUT)/flat_timing \
-	  --top-netlist $$(ls $(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.pg.v 2>/dev/null | head -n 1) \
+	  --top-netlist $(firstword $(wildcard $(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.pg.v) $(TOP_SIGNOFF)/layout/final.v) \
 	  --top-spef $(TOP_SIGNOFF)/parasitics/CORNER.spef 2>&1 | tee $(CHECK_OUT)/flat_timing.log
 
 check-port-budgets:

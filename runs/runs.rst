@@ -424,3 +424,12 @@ last column.
      - 0 after 8 iterations (864,709 um); 0 after the repair pass's route (7 iterations); no marker in sign-off's DRC
      - 9,421.6 of cells
      - ``top-route.rst``
+   * - top 25 with the register crossing ECO (``eco/reg_crossing.patch``), second pass
+     - final, whole sign-off run: SIGNOFF OPEN (ir)
+     - +10.9 (sign-off, SS func; flow +10.9 against the budget views)
+     - 0
+     - +9.8 (sign-off, FF)
+     - n/a (incremental global route of 29 nets)
+     - 0 after 4 iterations (864,884 um); no marker in sign-off's DRC
+     - 9,421.7 of cells
+     - ``top-eco.rst``

@@ -30,3 +30,19 @@ bootes_agu,setup_slack_ns,0.022605
 bootes_agu,synth_cells,45463
 bootes_agu,timed_endpoints,50720
 bootes_agu,wire_length_um,864855
+bootes_agu_eco,bench_cycles,5492
+bootes_agu_eco,bench_peak_blocks_per_cycle,4
+bootes_agu_eco,bench_sustained_blocks_per_cycle,3.682
+bootes_agu_eco,cell_area_um2,9421.7
+bootes_agu_eco,core_area_um2,135411
+bootes_agu_eco,die_area_um2,136366
+bootes_agu_eco,excepted_endpoints,5551
+bootes_agu_eco,exceptions,31
+bootes_agu_eco,hold_slack_ns,0.009816
+bootes_agu_eco,max_delays_ns,12.1875
+bootes_agu_eco,period_ns,7.5
+bootes_agu_eco,power_mw,373.651
+bootes_agu_eco,setup_slack_ns,0.010868
+bootes_agu_eco,synth_cells,44634
+bootes_agu_eco,timed_endpoints,50721
+bootes_agu_eco,wire_length_um,864885

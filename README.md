@@ -11,7 +11,7 @@ holds the spine logic, the weight-bus stations and the PLL `core_pll`.
 
 ![Routed agu_slice, slice run Q](runs/pictures/agu_slice_route.png)
 
-![Routed bootes_agu, top run 25 with its repair pass and swaps, slices as their abstracts](runs/pictures/bootes_agu_route.png)
+![Routed bootes_agu, top run 25 with its repair pass, swaps and the register crossing ECO, slices as their abstracts](runs/pictures/bootes_agu_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -24,58 +24,59 @@ open on one item that the sign-off command cannot judge as the
 specification states it. `agu_slice` (slice run Q with its two repair
 passes on the routed database) gives **SIGNOFF PASS**, 28 checks passed
 and none pending, against the port budgets derived from the routed top.
-`bootes_agu` (top run 25 on the mended RTL, with its repair pass, threshold
-swaps, the slices' final abstract and the clock slew swaps) gives
+`bootes_agu` is top run 25 with the register crossing ECO on its routed
+database (see ECO). Its sign-off run (`signoff/bootes_agu_eco.toml`) gives
 **SIGNOFF OPEN**: every check passes but `ir`, which is pending with a
 reason that begins `tool:` (see Open). `scripts/ir_split.sh` stands in
-for it and passes on both rails.
+for it and passes on both rails. The project's own checks all pass on it,
+the scan shift check among them.
 
-Two RTL faults were mended after the freeze (commit abfdd14): a core
-register write answered ERROR no longer takes effect after a short core
-reset, and the PLL's `FB_DIV` pin now changes only while its `RESET` pin
-is high, at power-up and at every reset of both domains. Top run 25 was
-built on them from synthesis. Its flow times the slices against budget
-views (`doc/budgets.rst`), and the port budgets now pass in every group:
-the write inputs take 46.4% of the period against the slice's 50% (top
-run 24: 56.8%).
+The register crossing has been changed twice after the freeze. Commit
+abfdd14 made a core register write answered ERROR no longer take effect
+after a short core reset, and the PLL's `FB_DIV` pin change only while
+its `RESET` pin is high; top run 25 was built on it from synthesis. The
+ECO (`eco/reg_crossing.patch`) then made the crossing withdraw every
+request while it is closed, so that no order of fabric and core resets
+leaves it closed, made its open flag a scan flop, and gave every register
+of its reset handshake a known value, so that a four-state simulation of
+a release of both resets opens it.
 
-The RTL was frozen at commit 678b9b1. Two changes followed, each with its
-reason from a report: the slices' reset through its own OR cell (commit
-cfd58cd; the port budgets of top run 23), and the register crossing and
-PLL control mends (commit abfdd14; `runs/top-route.rst`, run 25). A later
-RTL change needs a reason from a report, a review or a failing test,
-recorded in `runs/`.
+The RTL was frozen at commit 678b9b1. Three changes followed, each with
+its reason from a report: the slices' reset through its own OR cell
+(commit cfd58cd; the port budgets of top run 23), the register crossing
+and PLL control mends (commit abfdd14; `runs/top-route.rst`, run 25), and
+the register crossing ECO (`runs/top-eco.rst`). A later RTL change needs
+a reason from a report, a review or a failing test, recorded in `runs/`.
 
 Slice rows come from slice run Q (flow of commit 5509673 with its two
 repair passes), the RTL of commit abfdd14 and the bench of commit a6d9ed2.
-Top, flat and cross-level rows come from top run 25 on slice run Q (flow
-of commit d7291c5: repair pass, swaps, the slices' final abstract and the
-clock slew swaps after the route) and the RTL of commit abfdd14, unless
-they name another run. Rows that name older runs have not been measured
-again.
+Top, flat and cross-level rows come from the ECO on top run 25 (flow of
+commit e614df3, RTL and tests of `eco/reg_crossing.patch`), on slice run
+Q, unless they name another run. Rows that name older runs have not been
+measured again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.682 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
-| Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the RTL, with the bench of commit afdd793 |
+| Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the ECO's RTL, both resets released together |
 | Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl` |
-| Mutants | 85% of all, 70% in control | top draw 100% (30 of 30), 100% (20 of 20); slice draw 100% (30 of 30), 100% (20 of 20) | `make mutants` on the RTL of commit abfdd14 and the slice's sign-off (slice run Q), `runs/mutants.rst` |
+| Mutants | 85% of all, 70% in control | top draw 100% (30 of 30), 100% (20 of 20); slice draw 100% (30 of 30), 100% (20 of 20) | the ECO's sign-off run and the slice's (slice run Q), `runs/mutants.rst` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
 | Slice register clock arrival after the tree | port registers within 46.9 ps of the mean | 312.3 to 339.9 ps, mean 326.7 ps at SS | slice run I, `runs/clock-tree.rst` |
 | Top balanced to the slices | gap as small as buffers allow | 11 trunk delay buffers | top run 24, `runs/top-route.rst` |
-| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 33.9 ps at SS, 22.6 ps at FF | `scripts/clock_skew.tcl` |
+| Clock skew across both levels | boundary registers within 46.9 ps of their mean | 34.0 ps at SS, 23.0 ps at FF | `scripts/clock_skew.tcl` |
 | SLVT share | at most 35% of cells | 13.83% slice, 13.84% top, 13.84% design | `scripts/slvt_share.tcl` |
 | Static IR drop, VDD | 1% slice, 2% top, 3% in all | 0.80% slice, 1.40% top, 2.20% in all | `scripts/ir_split.sh` |
 | Static IR drop, VSS | 1% slice, 2% top, 3% in all | 0.81% slice, 1.73% top, 2.54% in all | same |
 | Static IR drop, VDDPLL | 2% | 0.93%; across the PLL's supply pins (VDDPLL down, VSS up) 2.33%, reported | same |
 | Slice port budgets against the routed top | the slice is built for what the top takes | 12 of 12 groups; the write inputs take 46.4% against the slice's 50%, the drain outputs 51.0% against 51% | `scripts/port_budgets.sh` |
-| Flat timing, both routed levels with SPEF | WNS at least 0 | setup +15.9 ps at SS func, +142.0 at TT, +196.1 at FF, shift at least +867.6; hold at least +9.8 ps (FF, both modes) | `scripts/flat_timing.sh` |
+| Flat timing, both routed levels with SPEF | WNS at least 0 | setup +10.9 ps at SS func, +145.3 at TT, +195.4 at FF, shift at least +867.6; hold at least +9.8 ps (FF, both modes) | `scripts/flat_timing.sh` |
 | Slice global route | no overflow | 0 (368,786 um) | slice run Q |
 | Slice detailed route | no violation | 0 after 7 iterations (326,346 um); 0 after each repair pass's route from the kept guides | slice run Q, `runs/slice-route.rst` |
 | Top global route | no overflow | 0 (986,317 um) | top run 25 |
-| Top detailed route | no violation | 0 after 8 iterations (864,709 um); 0 after the repair pass's route of 394 changed nets (7 iterations); the swaps and the abstract change no wire | top run 25, `runs/top-route.rst` |
-| Scan chains | 16, each under about 1,500 flops, every flop on a chain but reset synchronizers | **fails**: 16 shift through on the routed netlists, slice chains up to 1,492 flops, top chains 2,751; `u_reg_crossing.ready_q` is on no chain | `scripts/scan_shift_sim.sh` |
+| Top detailed route | no violation | 0 after 8 iterations (864,709 um); 0 after the repair pass's route of 394 changed nets (7 iterations); the swaps and the abstract change no wire; 0 after the ECO's route of 29 changed nets (4 iterations, 864,884 um) | top run 25, `runs/top-route.rst`; the ECO, `runs/top-eco.rst` |
+| Scan chains | 16, each under about 1,500 flops, every flop on a chain but reset synchronizers | 16 shift through on the routed netlists, every flop on a chain but reset synchronizers; slice chains up to 1,492 flops, top chains up to 2,752 (open, see Open) | `scripts/scan_shift_sim.sh` |
 | Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice run Q with its two repair passes on the routed database, `signoff run signoff/agu_slice.toml`, with the bench of commit a6d9ed2 |
 | Slice setup, worst of SS, TT, FF | WNS at least 0 | +23.6 ps at SS (`wr_data[239]`, against the write budget of 50%); TT +132.8, FF +178.6; shift at least +3.05 ns | same, against the budgets of top runs 23 and 24 |
 | Slice hold, worst corner | at least 0 | +14.4 ps at FF in both modes; SS +28.8, TT +22.4 | same |
@@ -86,21 +87,22 @@ again.
 | Slice utilization | 53% +- 3 | 53.1% routed (3,944 of 7,428 um2) | `scripts/check_floorplan_slice.tcl`, slice run Q with its repair passes |
 | Slice pin channels | at most 10 um | 7.49 um | same |
 | Top floorplan | outline about 1.3 wide to tall, slices mirrored at the die edges, PLL and keep-out at the spine's foot | 421.09 x 323.84 um, aspect 1.300 | `scripts/check_floorplan_top.tcl` |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open ir | top run 25, `signoff run signoff/bootes_agu.toml --record` |
-| Top DRC, LVS | no violation | DRC and LVS pass (no marker in the deck's 284 of 1,419 windows); routing (864,855 um, 0 router violations), macros, structure, equivalence and RTL checks pass | same |
-| Top setup, worst corner | WNS at least 0 | +22.6 ps at SS func (`noc_wr_data[146]` into `u_write_path`); TT +140.6, FF +191.2; shift at least +0.87 ns | same |
-| Top hold, worst corner | at least 0 | +7.9 ps at FF func (`wt_in[99]` into weight bus station 0), +9.8 at FF shift; TT +12.9, SS +10.5 | same |
-| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 36.8 ps; clock slew 56.9 ps at TT (60.8 before the clock slew swaps, `flow/bootes_agu/eco_clock_slew.tcl`) | same |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 29 passed; open ir | the ECO on top run 25, `signoff run signoff/bootes_agu_eco.toml --record` |
+| ECO against top run 25 (`[frozen]`) | ports, pins, outline, placement and clock tree unchanged but the crossing's cells; at most 24 cells added and removed, none moved | passes: 16 added and 16 removed (8 of each the crossing's renamed registers), none resized or moved, 203 nets routed again | same |
+| Top DRC, LVS | no violation | DRC and LVS pass (no marker in the deck's 284 of 1,419 windows); routing (864,885 um, 0 router violations), macros, structure, crossings, equivalence and RTL checks pass | same |
+| Top setup, worst corner | WNS at least 0 | +10.9 ps at SS func (the core reset synchronizer's gate through the reset buffers into a beat buffer clock gate's enable); TT +140.9, FF +188.6; shift at least +0.87 ns | same |
+| Top hold, worst corner | at least 0 | +9.8 ps at FF in both modes; TT +13.2, SS +10.8 | same |
+| Top port skew, clock slew | port registers within 46.9 ps; slew at most 60 ps | port skew 36.7 ps; clock slew 56.9 ps at TT (60.8 before the clock slew swaps, `flow/bootes_agu/eco_clock_slew.tcl`) | same |
 | Top slew, capacitance | at most 0.32 ns, Liberty limits | passes at every corner and mode, with the constraints' 320 ps limit at every pin; capacitance passes | same |
-| Gate-level bench on the top's final netlist | every run passes | 22 of 22 | same |
+| Gate-level bench on the top's final netlist | every run passes | 24 of 24 | same |
 
 ### Open
 
 The full list, with figures, is `signoff/pending`.
 
-- Top IR, sign-off's `ir` check (a limit of the command): on top run 25 it
+- Top IR, sign-off's `ir` check (a limit of the command): on the ECO it
   gives VDD 2.22% (15.5 mV at `u_slice2`) and VSS 3.01% (21.1 mV at the
-  PLL) against 2%, as on top run 24; it was run again with signoff 1.6d.
+  PLL) against 2%, as on top runs 24 and 25.
   The command adds the locked memory power (`power.macro_mw`, 4.0 mW for
   each `fakeram_256x128` and 1.5 mW for each `fakeram7_256x32`) to each
   memory model's own Liberty power (the `fakeram_256x128` view carries
@@ -108,25 +110,9 @@ The full list, with figures, is `signoff/pending`.
   replace it, so it loads the design with about 375 mW where the
   specification's figures give far less. `scripts/ir_split.sh`, which
   replaces each macro's Liberty power with the specification's figure,
-  stands in and judges VDD and VSS alike: on slice run Q and top run 25
+  stands in and judges VDD and VSS alike: on slice run Q and the ECO
   it reads VDD 0.80% and VSS 0.81% in the slice, 1.40% and 1.73% in the
   top grid, 2.20% and 2.54% in all, and VDDPLL 0.93%, within their limits.
-- Scan: the register crossing's open flag (`u_reg_crossing.ready_q`,
-  commit abfdd14) has an asynchronous clear, and ASAP7 has no scan flop
-  with an asynchronous reset, so it stays outside the chains.
-  `scripts/scan_shift_sim.sh` allows that only in reset synchronizers and
-  fails on it (top run 25); its 16 chains all shift through. Closing it
-  needs a flag that scan can hold, or a scan-mode bypass of the clear
-  built by the scan insertion, and a new top layout run.
-- In a four-state simulation (Icarus), a release of `core_rst_n` and
-  `fab_rst_n` together leaves the register crossing's epoch unknown, so
-  PLL_STATUS never shows CORE_READY: the epoch and its acknowledge run in
-  a loop through synchronizers that have no reset while the core domain is
-  in reset, and an unknown never leaves it. Silicon takes either value,
-  and the sign-off bench, which is two-state, releases both together. The
-  gather latency bench releases `core_rst_n` first and `fab_rst_n` 16
-  core clock edges later. A gate-level simulation with unknowns is
-  expected to meet the same; none was run.
 - Top run 25's flow read the slice's abstract at synthesis from an earlier
   view of the slice, whose obstructions end 108 nm lower, and routed
   against it; the slices take the final abstract in the routed database
@@ -136,6 +122,9 @@ The full list, with figures, is `signoff/pending`.
   with `DRT-1231` (a scan enable pin with no access point on a net that the
   repair had not touched); it routed with that net's wires taken off as
   well (`runs/top-route.rst`, run 25).
+- The ECO's gates load the core reset synchronizer's gate 34 um away, and
+  the reset path from it into a beat buffer clock gate's enable is now the
+  top's worst at SS, +10.9 ps of setup; top run 25's worst was +22.6 ps.
 - The top holds about 10,900 flops, so its four scan chains carry 2,750
   flops each against the target of about 1,500; sixteen chains of about
   1,500 cannot hold the design's 28,800 flops.
@@ -164,6 +153,18 @@ The full list, with figures, is `signoff/pending`.
 
 - Specification, interface and review table (DR-1 to DR-13, R2-1 to R2-6).
 - Python reference model, cycle model and Murphi models (`make model`).
+- Register crossing ECO (`eco/reg_crossing.patch`,
+  `flow/bootes_agu/eco_reg_crossing.tcl`, `runs/top-eco.rst`): after a
+  fabric reset and then a core reset during one core register write, in
+  either order, apart or overlapping, the crossing opens again and the
+  register reads its reset value (bench run `reg_reset`, 42 writes, fails
+  on the previous RTL); the open flag is a scan flop on a chain, so the
+  scan shift check passes with no new exception; and every register of the
+  crossing's reset handshake has a known value, so a four-state simulation
+  of a release of both resets together shows CORE_READY and takes core
+  register writes (the four-state bench checks both, and fails on the
+  previous crossing). The gather latency bench releases both resets
+  together again.
 - Register crossing and PLL control (commit abfdd14): a core register
   request raised before a core reset ends is never performed after it,
   for a reset pulse of any length, and the PLL's `FB_DIV` pin changes only
@@ -185,10 +186,11 @@ The full list, with figures, is `signoff/pending`.
   before, the failing stage ended the script ahead of its fallback.
 - The IR split judges VSS as it judges VDD, and fails on
   `tests/cases/ir_vss_few_vias.tcl` (slice VSS 19.43%).
-- Full RTL of both levels, frozen at commit 678b9b1, with two changes from
-  reports since (commit cfd58cd, the slices' reset; commit abfdd14, the
-  register crossing and PLL control); the eleven testbench
-  runs pass at both levels, with 100% line and branch coverage.
+- Full RTL of both levels, frozen at commit 678b9b1, with three changes
+  from reports since (commit cfd58cd, the slices' reset; commit abfdd14,
+  the register crossing and PLL control; the register crossing ECO); the
+  twelve testbench runs of the top and the slice's pass, with 100% line
+  and branch coverage.
 - Top clock slew: the gate copies hold at most 12 registers each, and top
   run 24 gives 51.0 ps at TT at the worst clock pin, none over 60 (top run
   23: 92.5 ps at a copy with 16 registers).
@@ -233,7 +235,7 @@ The full list, with figures, is `signoff/pending`.
   a group to its own entry; before, it merged the catch-all entry's 65%
   into every group and passed groups that the top overran.
 - Hand-off views of both levels (`make handoff`, see Hand-off), written
-  from slice run Q and top run 25 (26 files).
+  from slice run Q and the ECO on top run 25 (26 files).
 - Mutants: every mutant of the top's draw is caught. Survivor 27 (the fabric
   clock mux held in functional position) is caught by the `ahb` run's
   register reads on `scan_clk` in shift mode, with `fab_clk` running and
@@ -370,9 +372,11 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the function checks of both levels, the mutants and coverage, takes
+It applies the ECO's patch to a copy of the sources, runs the function
+checks of both levels (the top before and after its ECO), the mutants and
+coverage of the top's ECO RTL, takes
 `agu_slice` through global placement and checks the placed database (no
 unconstrained endpoint, no constraint that matches nothing, legal macros,
 every supply pin connected), holds it to the floorplan and scan targets,
 synthesizes the top and runs `signoff run --early` on both levels. It took
-8 to 11 minutes on this machine.
+about 20 minutes on this machine.
