@@ -140,14 +140,18 @@ Reset and power-up
 ==================
 
 You power the unit up by holding ``core_rst_n`` and ``fab_rst_n`` low together
-for at least three ``fab_clk`` cycles with ``fab_clk`` running. From the
-first ``fab_clk`` edge at which both are low, PLL_CTRL holds the PLL's
-``RESET`` pin high, so ``LOCK`` and the core clock, and with it
-``core_clk_out``, stay low. At the third ``fab_clk`` edge after the first of
-the two is released, ``FB_DIV`` is set to 8, and at the fourth ``RESET``
-falls. The core domain leaves reset after the PLL locks and
-``core_rst_n`` is high. A later reset of both domains does the same, and any
-overlap of the two resets counts as one. A core reset pulse of any length
+for at least three ``fab_clk`` cycles with ``fab_clk`` running. In the
+fabric domain a reset lasts from the fall of its pin to the second
+``fab_clk`` edge after its pin rises, that edge included. Where the two
+resets overlap in this sense, also with pins that are never low together,
+they count as one reset of both domains. From the first ``fab_clk`` edge of
+the overlap, PLL_CTRL holds the PLL's ``RESET`` pin high, so ``LOCK`` and
+the core clock, and with it ``core_clk_out``, stay low. At the third
+``fab_clk`` edge after the first of the two pins rises, ``FB_DIV`` is set to
+8, and at the fourth ``RESET`` falls. The core domain leaves reset after the
+PLL locks and ``core_rst_n`` is high. Power-up and every later reset of both
+domains behave alike. Resets that do not overlap in this sense leave the PLL
+running. A core reset pulse of any length
 resets the core domain while the core clock runs. The effect of each reset on
 the design's state is given in the Bootes-AGU specification, section Resets. The slices enter and leave reset one core clock edge after
 the top.

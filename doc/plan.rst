@@ -656,24 +656,26 @@ enters and leaves reset one edge after the top.
        PLL_CTRL to their reset values. The PLL and the core domain keep
        running. A register handshake in flight completes in the core, where a
        write takes effect, and its response is dropped.
-   * - both
+   * - both (a fabric reset and a ``core_rst_n`` reset that overlap in the
+       fabric domain, as defined in the Bootes-AGU interface, section Reset
+       and power-up)
      - All of the above, and PLL_CTRL returns to its reset value. The PLL's
-       ``RESET`` pin is raised while both resets are active, so ``LOCK`` and
-       the core clock, ``core_clk_out`` among its loads, stop low. After the
-       release, ``FB_DIV`` returns to 8 while ``RESET`` is still high, and
-       then ``RESET`` falls. The core domain leaves reset after the PLL has
-       locked with ``FB_DIV`` = 8.
+       ``RESET`` pin is raised from the first ``fab_clk`` edge of the
+       overlap, so ``LOCK`` and the core clock, ``core_clk_out`` among its
+       loads, stop low. After the release, ``FB_DIV`` returns to 8 while
+       ``RESET`` is still high, and then ``RESET`` falls. The core domain
+       leaves reset after the PLL has locked with ``FB_DIV`` = 8.
 
-PLL_CTRL is reset only when the fabric reset and ``core_rst_n`` are both
-active. ``core_rst_n`` reaches the fabric domain through a reset synchronizer
-of its own, so PLL control is in reset from power-up on, before any clock
-edge, and any overlap of the two resets resets it. ``FB_DIV`` changes only at
-an edge at which ``RESET`` is already high and stays high. A fabric reset alone cannot stop the
-core clock. The fabric-side request of the register handshake is withdrawn
-while the crossing is closed and not by a fabric reset, and the address and
-data that it holds have no reset. A fabric reset
-during a core register write then leaves the register with its old or its new
-value and never a cleared or mixed one. After a fabric reset alone, a new core
+PLL_CTRL is reset only in a reset of both domains. ``core_rst_n`` reaches
+the fabric domain through a reset synchronizer of its own, which asserts
+without a clock edge, so the reset of PLL control is active from power-up
+on. ``FB_DIV`` changes only at an edge at which ``RESET`` is already high and
+stays high. A fabric reset alone cannot stop the core clock. The
+fabric-side request of the register handshake is withdrawn while the
+crossing is closed and not by a fabric reset, and the address and data that
+it holds have no reset. A fabric reset during a core register write then
+leaves the register with its old or its new value and never a cleared or
+mixed one. After a fabric reset alone, a new core
 access waits until the previous handshake has returned to idle.
 
 Modes and scan
