@@ -304,11 +304,16 @@ cases: eco-src
 	  CASE_SLICE_VIEWS=$(SLICE_BUILD)/views tests/cases/run_cases.sh
 	! SIM_BUILD=$(CHECK_OUT)/cases scripts/four_state_sim.sh --patch tests/cases/four_state_queue_no_reset.patch \
 	  > $(CHECK_OUT)/cases/four_state.log 2>&1
+	grep -q '^FOUR_STATE FAIL [0-9]* unknown samples, first tok_ready' $(CHECK_OUT)/cases/four_state.log
 	! SIM_BUILD=$(CHECK_OUT)/cases scripts/gather_latency.sh --patch tests/cases/gather_latency_return_station.patch --limit 7 \
 	  > $(CHECK_OUT)/cases/gather_latency.log 2>&1
+	grep -q '^gather_latency: latency 8 edges is over the limit of 7' $(CHECK_OUT)/cases/gather_latency.log
 	! (cd $(ECO_SRC) && SIM_BUILD=$(CURDIR)/$(CHECK_OUT)/cases scripts/scan_shift_sim.sh \
 	  --slice $(CURDIR)/$(SLICE_FINAL).v --top $(CURDIR)/$(TOP_FINAL).v --cut $(CURDIR)/tests/cases/scan_shift_cut_si.txt) \
 	  > $(CHECK_OUT)/cases/scan_shift.log 2>&1
+	grep -q '^  FAIL chain 1: no scan input after ' $(CHECK_OUT)/cases/scan_shift.log
+	grep -q '^  chain  1:   700 flops traced (broken in the trace), .* FAIL$$' $(CHECK_OUT)/cases/scan_shift.log
+	grep -q '^FIGURE scan_chains_passed 12 of 16$$' $(CHECK_OUT)/cases/scan_shift.log
 	! (cd $(ECO_SRC) && SIM_BUILD=$(CURDIR)/$(CHECK_OUT)/cases/eco scripts/four_state_sim.sh \
 	  --patch $(CURDIR)/tests/cases/four_state_crossing_epoch.patch) > $(CHECK_OUT)/cases/four_state_epoch.log 2>&1
 	grep -q 'CORE_READY never rose' $(CHECK_OUT)/cases/four_state_epoch.log

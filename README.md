@@ -102,7 +102,8 @@ The full list, with figures, is `signoff/pending`.
 
 - Top IR, sign-off's `ir` check (a limit of the command): on the ECO it
   gives VDD 2.22% (15.5 mV at `u_slice2`) and VSS 3.01% (21.1 mV at the
-  PLL) against 2%, as on top runs 24 and 25.
+  PLL) against 2%, as on top runs 24 and 25, and `signoff` 1.6d gives the
+  same figures when its `ir` check is run again on the ECO's database.
   The command adds the locked memory power (`power.macro_mw`, 4.0 mW for
   each `fakeram_256x128` and 1.5 mW for each `fakeram7_256x32`) to each
   memory model's own Liberty power (the `fakeram_256x128` view carries
