@@ -242,7 +242,7 @@ CHECK_OUT := build/checks
 SLICE_FINAL := $(SLICE_BUILD)/results/6_final
 TOP_FINAL := $(ECO_BUILD)/results/6_final
 TOP_SIGNOFF := $(OUT)/bootes_agu_eco
-CHECKS := scan-shift four-state gather-latency flat-timing port-budgets \
+CHECKS := scan-shift four-state four-state-gate gather-latency flat-timing port-budgets \
           slvt-share weight-bus ir-split clock-skew floorplan-slice floorplan-top
 RUN_CHECK = mkdir -p $(CHECK_OUT) && set -o pipefail &&
 
@@ -258,6 +258,11 @@ check-scan-shift: eco-src
 
 check-four-state: eco-src
 	$(RUN_CHECK) cd $(ECO_SRC) && SIM_BUILD=$(CURDIR)/$(CHECK_OUT) scripts/four_state_sim.sh 2>&1 | tee $(CURDIR)/$(CHECK_OUT)/four_state.log
+
+# The gate-level run applies the ECO's patches to its own copy of the bench.
+check-four-state-gate:
+	$(RUN_CHECK) SIM_BUILD=$(CHECK_OUT) scripts/four_state_gate.sh --slice $(SLICE_FINAL).v --top $(TOP_FINAL).v \
+	  $(addprefix --eco ,$(ECO_PATCHES)) 2>&1 | tee $(CHECK_OUT)/four_state_gate.log
 
 check-gather-latency: eco-src
 	$(RUN_CHECK) cd $(ECO_SRC) && SIM_BUILD=$(CURDIR)/$(CHECK_OUT) scripts/gather_latency.sh 2>&1 | tee $(CURDIR)/$(CHECK_OUT)/gather_latency.log
@@ -317,6 +322,11 @@ cases: eco-src
 	! (cd $(ECO_SRC) && SIM_BUILD=$(CURDIR)/$(CHECK_OUT)/cases/eco scripts/four_state_sim.sh \
 	  --patch $(CURDIR)/tests/cases/four_state_crossing_epoch.patch) > $(CHECK_OUT)/cases/four_state_epoch.log 2>&1
 	grep -q 'CORE_READY never rose' $(CHECK_OUT)/cases/four_state_epoch.log
+	! SIM_BUILD=$(CHECK_OUT)/cases scripts/four_state_gate.sh --slice $(SLICE_FINAL).v --top $(TOP_FINAL).v \
+	  $(addprefix --eco ,$(ECO_PATCHES)) --case tests/cases/four_state_gate_ready_open.sed \
+	  > $(CHECK_OUT)/cases/four_state_gate.log 2>&1
+	grep -q '^FOUR_STATE FAIL [0-9]* unknown samples, first tok_ready$$' $(CHECK_OUT)/cases/four_state_gate.log
+	grep -q '^four_state_gate: tok_ready (power-up) unknown from ' $(CHECK_OUT)/cases/four_state_gate.log
 
 # constraints and taps before routing
 early: early-slice early-top

@@ -193,7 +193,9 @@ including F2 and works from F3.
      - meaningful in a read data phase that ends with OKAY
    * - ``scan_out``
      - low in the RTL
-     - low in the RTL, chain data after stitching
+     - low in the RTL. After stitching it shows the last flop of each
+       chain, which has no meaning outside scan and is unknown in
+       simulation until that flop is first loaded.
 
 A reset that falls close to an edge can leave a sender thinking that a
 transfer was taken at that edge. The reset clears such an entry or beat

@@ -114,6 +114,8 @@ module four_state_tb;
   int port_width [PORTS] = '{1, 1, 1, 4, 1, 1, 4, 1, 1, 1, 16};
   int port_samples [PORTS];
   int port_unknown [PORTS];
+  int scan_out_samples = 0;
+  int scan_out_unknown = 0;
 
   // Slice partition outputs. The slice states dr_valid, sc_ret_valid and st_* low after
   // reset, and sc_ret_ok, sc_ret_tile and dr_error qualified by their valid.
@@ -130,6 +132,24 @@ module four_state_tb;
   logic [11:0] slice_ret_tile;
   logic [3:0] slice_dr_error;
 
+`ifdef GATE_LEVEL
+  // The top netlist keeps none of the RTL's slice buses, so the outputs are
+  // taken at the pins of the hardened slices.
+  `define SLICE_EVENTS(instance) {instance.st_tag, instance.st_scale, instance.st_nan, instance.st_token, \
+                                  instance.st_sparity, instance.st_parity, instance.dr_valid, instance.sc_ret_valid}
+
+  assign slice_ret_valid = {dut.u_slice3.sc_ret_valid, dut.u_slice2.sc_ret_valid, dut.u_slice1.sc_ret_valid,
+                            dut.u_slice0.sc_ret_valid};
+  assign slice_dr_valid = {dut.u_slice3.dr_valid, dut.u_slice2.dr_valid, dut.u_slice1.dr_valid, dut.u_slice0.dr_valid};
+  assign slice_ret_ok = {dut.u_slice3.sc_ret_ok, dut.u_slice2.sc_ret_ok, dut.u_slice1.sc_ret_ok, dut.u_slice0.sc_ret_ok};
+  assign slice_dr_error = {dut.u_slice3.dr_error, dut.u_slice2.dr_error, dut.u_slice1.dr_error, dut.u_slice0.dr_error};
+  assign slice_events = {`SLICE_EVENTS(dut.u_slice3), `SLICE_EVENTS(dut.u_slice2), `SLICE_EVENTS(dut.u_slice1),
+                         `SLICE_EVENTS(dut.u_slice0)};
+  assign slice_ret_tile = {dut.u_slice3.sc_ret_tile, dut.u_slice2.sc_ret_tile, dut.u_slice1.sc_ret_tile,
+                           dut.u_slice0.sc_ret_tile};
+
+  `undef SLICE_EVENTS
+`else
   assign slice_ret_valid = dut.sc_ret_valid;
   assign slice_dr_valid = dut.dr_valid;
   assign slice_ret_ok = dut.sc_ret_ok;
@@ -142,6 +162,7 @@ module four_state_tb;
   end
 
   assign slice_ret_tile = dut.sc_ret_tile;
+`endif
 
   int slice_samples [SLICE_OUTPUTS];
   int slice_unknown [SLICE_OUTPUTS];
@@ -228,7 +249,16 @@ module four_state_tb;
       judge(NOC_WR_READY, noc_wr_ready);
       judge(TOK_READY, tok_ready);
       judge(TILE_VALID, tile_valid);
+`ifdef GATE_LEVEL
+      // In the netlist scan_out is driven by the last flop of each chain, which holds data
+      // in func mode and stays unknown until it is first loaded. It is counted, not judged.
+      scan_out_samples++;
+      if ($isunknown(scan_out)) begin
+        scan_out_unknown++;
+      end
+`else
       judge(SCAN_OUT, scan_out);
+`endif
       if (tile_valid === 1'b1) begin
         valid_cycles++;
         judge(TILE_MASK, tile_mask);
@@ -409,7 +439,13 @@ module four_state_tb;
     fork
       begin
         fork
+`ifdef GATE_LEVEL
+          // Follow the slices' copy of the synchronizer output, since core_rst_async_n
+          // is merged into the reset logic of the netlist.
+          @(posedge dut.core_rst_slice_n);
+`else
           @(posedge dut.core_rst_async_n);
+`endif
           begin
             repeat (4 * WAIT_LIMIT) @(negedge fab_clk);
             $display("[%0.3f ns] core domain never left reset (%s)", $realtime, phase);
@@ -515,9 +551,19 @@ module four_state_tb;
   endtask
 
   function automatic void report();
+    int judged_ports;
     int judged_bits;
+    judged_ports = 0;
     judged_bits = 0;
     for (int port = 0; port < PORTS; port++) begin
+`ifdef GATE_LEVEL
+      if (port == SCAN_OUT) begin
+        $display("port %-14s %-15s %7d samples, %0d unknown, not judged", port_name[port], "chain data",
+                 scan_out_samples, scan_out_unknown);
+        continue;
+      end
+`endif
+      judged_ports++;
       judged_bits += port_width[port];
       $display("port %-14s %-15s %7d samples, %0d unknown", port_name[port], port_kind[port],
                port_samples[port], port_unknown[port]);
@@ -526,7 +572,10 @@ module four_state_tb;
       $display("slice %-13s %7d samples, %0d unknown", slice_output_name[output_index],
                slice_samples[output_index], slice_unknown[output_index]);
     end
-    $display("FIGURE four_state_ports %0d (%0d bits)", PORTS, judged_bits);
+    $display("FIGURE four_state_ports %0d (%0d bits)", judged_ports, judged_bits);
+`ifdef GATE_LEVEL
+    $display("FIGURE four_state_scan_out_unknown %0d of %0d samples", scan_out_unknown, scan_out_samples);
+`endif
     $display("FIGURE four_state_slice_outputs %0d", 4 * SLICE_OUTPUTS);
     $display("FIGURE four_state_unknown %0d", unknowns);
     $display("FIGURE four_state_reset_high %0d", reset_high);

@@ -60,6 +60,7 @@ measured again.
 | Sustained gather rate (workload run) | at least 3.5 blocks per cycle | 3.682 | `make bench` |
 | Peak gather rate (contiguous tiles) | 4 blocks per cycle | 4.000 | `make bench` |
 | Gather latency, issue to port, no contention | at most 8 cycles | 7 | `scripts/gather_latency.sh` on the ECO's RTL, both resets released together |
+| Four-state simulation after reset | no control output unknown | RTL: 0 unknown samples on 11 outputs (32 bits) and 44 slice outputs; routed netlists: 0 unknown samples on 10 outputs (16 bits) and 44 slice pins, with `scan_out` counted apart (unknown in 25 of 1,500 samples, see Open) | `scripts/four_state_sim.sh` on the ECO's RTL, `scripts/four_state_gate.sh` on slice run Q's and the ECO's final netlists |
 | Weight bus latency, all bits aligned | at most 4 cycles | 3 on all 517 bits | `scripts/weight_bus.tcl` |
 | Mutants | 85% of all, 70% in control | top draw 100% (30 of 30), 100% (20 of 20); slice draw 100% (30 of 30), 100% (20 of 20) | the ECO's sign-off run and the slice's (slice run Q), `runs/mutants.rst` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | `make coverage` |
@@ -129,6 +130,18 @@ The full list, with figures, is `signoff/pending`.
 - The top holds about 10,900 flops, so its four scan chains carry 2,750
   flops each against the target of about 1,500; sixteen chains of about
   1,500 cannot hold the design's 28,800 flops.
+- After stitching, `scan_out` shows the last flop of each chain. Chains 0,
+  3, 6 and 9 end on a slice's `u_write.write_data[218]` and chain 12 on
+  the crossing's `acc_index[1]`, data registers without a reset, so in
+  the gate-level four-state run `scan_out` is unknown until about 186 ns,
+  after the first NoC write and core register request. The interface
+  gives `scan_out` no meaning outside scan, so that run counts it and does
+  not judge it.
+- The gate-level four-state run is zero-delay (flops switch 10 ps after
+  their clock, no SDF), so it finds no unknown that comes from timing. The
+  core domain leaves reset one core edge earlier there than in the RTL run,
+  since the PLL model raises `LOCK` and its clock together, and the random
+  traffic then differs (62 valid beats against 53).
 - DRC is judged on the deck's sample of 284 of the die's 1,419 windows;
   run 23 had one V1.S.2 marker there, runs 24 and 25 none, and the other
   windows have not been run.
@@ -284,8 +297,9 @@ The full list, with figures, is `signoff/pending`.
   slice register, about 80 ps at SS, because `set_drive 0` leaves a
   driving cell in place; the slice is now timed with its constraints in
   their timing-view form, as its views are written.
-- The project's own checks on both routed levels: four-state simulation (no
-  control output unknown after reset), gather latency, scan shift through
+- The project's own checks on both routed levels: four-state simulation of
+  the RTL and of the routed netlists (no control output unknown after
+  reset), gather latency, scan shift through
   all 16 chains, SLVT share, weight bus, the IR split and the top floorplan
   check pass, each seen to fail on its bad input in `tests/cases/` (the top
   floorplan check on a copy of top run 13 with one slice moved by 5.4 um).
@@ -299,7 +313,7 @@ outside the checkout and the tool installations.
 |---|---|
 | `signoff` | the project's sign-off command; only `SIGNOFF PASS` from it counts as signed off |
 | OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang` | synthesis to GDS, and the project's layout checks |
-| Verilator, Icarus Verilog 13 | testbench (through `signoff`), four-state, latency and scan shift simulations |
+| Verilator, Icarus Verilog 13 | testbench (through `signoff`), four-state (RTL and netlists), latency and scan shift simulations |
 | KLayout | GDS merge in the flow |
 | OpenROAD's GUI, drawn offscreen | layout pictures (`scripts/layout_picture.tcl`) |
 | rumur (Debian package) | the Murphi models, `make model` only |
