@@ -141,7 +141,7 @@ The full list, with figures, is `signoff/pending`.
   their clock, no SDF), so it finds no unknown that comes from timing. The
   core domain leaves reset one core edge earlier there than in the RTL run,
   since the PLL model raises `LOCK` and its clock together, and the random
-  traffic then differs (62 valid beats against 53).
+  traffic then differs (62 cycles with `tile_valid` high against 53).
 - DRC is judged on the deck's sample of 284 of the die's 1,419 windows;
   run 23 had one V1.S.2 marker there, runs 24 and 25 none, and the other
   windows have not been run.
