@@ -165,6 +165,14 @@ The full list, with figures, is `signoff/pending`.
 
 ### Closed
 
+- Four-state simulation of the routed netlists
+  (`scripts/four_state_gate.sh`, `runs/four-state-gate.rst`): the ECO's
+  four-state bench on slice run Q's and the ECO's final netlists shows no
+  unknown on the 10 judged control outputs and the 44 slice output pins,
+  and fails with `tok_ready` unknown when that port's flop has its D pin
+  open (`tests/cases/four_state_gate_ready_open.sed`). `make cases` now
+  also judges the four-state, gather latency and scan shift cases by their
+  failure lines, not by their exit status alone.
 - Specification, interface and review table (DR-1 to DR-13, R2-1 to R2-6).
 - Python reference model, cycle model and Murphi models (`make model`).
 - Register crossing ECO (`eco/reg_crossing.patch`,
